@@ -1,0 +1,742 @@
+SCUTUM-ATTN specification
+=========================
+
+SCUTUM-ATTN is one of the 64 decode attention engines of the inference die.
+It takes one query head, streams that head's compressed key and value blocks
+past it with an online softmax, and returns the 128 attention outputs of the
+head in BF16. The block is implemented flat on ASAP7 and closes at 1,176 ps
+(850 MHz) at SS, 0.63 V, 100 C.
+
+This document is the plan of the block: formats, arithmetic, units, pipeline,
+flow control, memories, clocking, resets, scan and floorplan. The ports, the
+ring registers and the outcome of every transfer are in the SCUTUM-ATTN
+interface document.
+
+Overview
+--------
+
+You load a query head of 128 INT8 elements into one of eight slots through the
+west port. The north stream then carries the head's key and value cache as
+blocks of 16 tokens, each block as a key block followed by its value block.
+For every key block the engine computes 16 scores, updates the head's running
+maximum, running sum and 128 FP32 accumulators, and after the head's last block
+it divides each accumulator by the running sum and sends the 128 results as
+32 beats of four BF16 values on the east port.
+
+At 16 lanes every unit works on one block for 128 cycles, so a block of 16
+tokens is processed every 128 cycles. A key block at an average residual width
+of 7 bits is 63 beats with its descriptor and headers, so the key and value
+blocks of one block need 126 north beats, which fit the 128 cycles.
+
+Only ``LANES = 16`` is implemented. The top level rejects any other value at
+elaboration.
+
+Data formats
+------------
+
+Query load
+~~~~~~~~~~
+
+A query load is 33 words on the west port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - descriptor: slot number in bits 2:0, other bits ignored
+   * - 1 to 32
+     - word *i* carries elements 4(i-1) to 4(i-1)+3, element 4(i-1) in bits 7:0
+
+Elements are INT8 in two's complement.
+
+North stream
+~~~~~~~~~~~~
+
+Each block on the north stream is one descriptor beat, six header beats and
+*P* payload beats, in that order. Blocks follow each other with no gap in the
+framing. The ingress frames blocks by the descriptor's payload count alone, so
+a bad header never moves a later block.
+
+.. list-table:: Descriptor beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - kind
+     - 0 key block, 1 value block
+   * - 3:1
+     - slot
+     - query slot of the head (key blocks)
+   * - 4
+     - first
+     - first block of the head (key blocks)
+   * - 5
+     - last
+     - last block of the head (key blocks)
+   * - 10:6
+     - tokens
+     - valid tokens, 1 to 16 (key blocks)
+   * - 17:11
+     - beats
+     - payload beats *P*, 0 to 120
+   * - 63:32
+     - scale
+     - FP32 scale of the block
+   * - others
+     - zero
+     - ignored
+
+Slot, first, last and tokens are read from key blocks only. A value block's
+own copies of these fields are ignored. The b-th value block on the stream
+pairs with the b-th key block.
+
+A tokens field outside 1 to 16 is used as 16 and sets the descriptor error
+bit. A beats field above 120 sets the descriptor error bit and still frames
+the block. A scale whose exponent field is 255 (infinity or NaN) is used as
++0 and sets the scale error bit. A scale whose exponent field is 0 is flushed
+to zero with its sign.
+
+The six header beats carry 128 channel headers of 12 bits. Header *c* is bits
+12c+11 to 12c of the 1,536-bit word formed by the six beats, header beat 0 in
+the low bits.
+
+.. list-table:: Channel header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - base, INT8
+   * - 11:8
+     - residual width *w*, 0 to 15
+
+The payload is a bit string formed by the *P* payload beats, beat 0 in the
+low bits. Let *S(c)* be the sum of the widths of channels 0 to c-1, as sent.
+Channel *c* occupies 16 *w(c)* bits starting at bit 16 *S(c)*, and the residual
+of token *t* is the unsigned field of *w(c)* bits starting at bit
+16 *S(c)* + t *w(c)*. Bits at and above 256 *P* read as zero.
+
+The decoded element of token *t* in channel *c* is:
+
+* base + residual, saturated to -128 to 127, for a width of 0 to 8;
+* base, for a width of 9 to 15, which sets the width error bit.
+
+A width of 9 to 15 still advances *S* by its own value. The payload count
+that the widths call for is ceil(16 S(128) / 256) = ceil(S(128) / 16). A
+descriptor count *P* that differs from it sets the count error bit. A block
+whose widths are all zero has no payload beat.
+
+Output
+~~~~~~
+
+The output of a head is 32 beats on the east port, in head order. Beat *i*
+carries the BF16 results of channels 4i to 4i+3, channel 4i in bits 15:0 and
+channel 4i+3 in bits 63:48.
+
+Arithmetic
+----------
+
+Number rules
+~~~~~~~~~~~~
+
+Every FP32 operation below computes the exact result and rounds it once to a
+24-bit significand, round to nearest, ties to even, with an unbounded
+exponent. Then:
+
+* a rounded magnitude below 2^-126 is flushed to zero with the sign of the
+  exact result;
+* a rounded magnitude above the largest finite FP32 value (2^128 - 2^104)
+  saturates to that value with its sign.
+
+Inputs are flushed too: an FP32 operand whose exponent field is 0 is taken as
+zero with its sign. No infinity or NaN is ever produced inside the block, and
+the only FP32 inputs from outside are the descriptor scales, which the ingress
+cleans as stated above.
+
+An exact zero sum is +0, unless both operands are -0. A product of zero has
+the exclusive OR of the operands' signs. Conversions of integers to FP32 are
+exact, because every integer converted here is below 2^24 in magnitude.
+
+The BF16 result of the final divide is rounded to an 8-bit significand with
+the same rules: nearest even, flush to zero below 2^-126 and saturation to the
+largest finite BF16 value (which the divide cannot reach, since the running
+sum is at least 255).
+
+In the formulas, mul(a, b) and add(a, b) are the FP32 operations above.
+
+Block sequence
+~~~~~~~~~~~~~~
+
+For block *b* with key scale *k* and value scale *v*, valid tokens *n*, and the
+running state of the head (maximum *m*, sum *l*, accumulators *acc*):
+
+1. Lane *t* accumulates the INT23 score sum over c of q[c] key[t][c], for the
+   128 channels. The extreme of every element at -128 gives 2^21, which fits.
+2. s[t] = mul(fp32(score[t]), k). The block maximum *M* is the largest s[t]
+   over the valid tokens t < n, with +0 and -0 equal.
+3. On the first block of a head, m_new = M and alpha is not used. Otherwise
+   m_new = max(m, M) and alpha = E(add(m, -m_new)).
+4. p[t] = P(add(s[t], -m_new)) for t < n, and p[t] = 0 for t >= n.
+5. On the first block, l = fp32(sum p[t]). Otherwise
+   l = add(mul(l, alpha), fp32(sum p[t])).
+6. For each channel *c*, d = sum over t of p[t] value[t][c], an integer below
+   2^20 in magnitude, and w = mul(fp32(d), v). On the first block acc[c] = w,
+   and the old accumulator is not read into the result. Otherwise
+   acc[c] = add(mul(acc[c], alpha), w).
+7. After the last block, out[c] = bf16(acc[c] / l), the exact quotient
+   rounded once to BF16.
+
+Here add(x, -y) is the FP32 subtraction x - y, and max keeps the first operand
+on equal values. Since m_new is the maximum, the arguments of E and P are never
+above zero.
+
+exp2 table
+~~~~~~~~~~
+
+E(x) and P(x) use one table of 65 entries with linear interpolation. For an
+FP32 value x <= 0, let y = -x.
+
+* If y >= 64, E(x) = 0 and P(x) = 0.
+* Otherwise Y = floor(y 2^16), an integer below 2^22, i = Y >> 16 (0 to 63),
+  f = Y mod 2^16, j = f >> 10 (0 to 63) and r = f mod 2^10.
+* T[j] = round(2^(23 - j/64)) for j = 0 to 64, so T[0] = 2^23 and
+  T[64] = 2^22. The rounding of the table is to nearest; no entry is a tie.
+* mant = T[j] - floor((T[j] - T[j+1]) r / 2^10), an integer in
+  (2^22, 2^23].
+* E(x) = mant 2^(-23-i), which is exact in FP32 and always normal.
+* P(x) = min(255, round(mant / 2^(15+i))), rounded to nearest, ties to even,
+  which is round(256 E(x)).
+
+The 65 table values are listed in the reference model. A P of 256 occurs only
+when y is below about 2^-9 and is clipped to 255.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``kv_ingress``
+     - north registers, descriptor parsing and queues, 64-entry buffer in four
+       64x64 1R1W SRAMs with its free list and index queues, read arbiter
+   * - ``key_unpack``
+     - read-ahead, header window, running sum of widths, 128-bit field
+       shifter, 16 residual extractors, base add and saturation
+   * - ``value_unpack``
+     - the same for values, writing one 128-bit channel word a cycle into the
+       filling value SRAM
+   * - ``query_store``
+     - west registers, slot table, 256x32 query SRAM, element stream
+   * - ``score_array``
+     - 16 INT8 multiply-accumulate lanes with INT23 sums
+   * - ``softmax``
+     - FP32 scale, block and running maximum, exp2 table and interpolation,
+       probabilities, running sum, alpha
+   * - ``weighted_sum``
+     - two 256x128 value SRAMs, 16-term dot product, FP32 rescale-and-add,
+       128x64 accumulator SRAM
+   * - ``output_stage``
+     - drain of a head, FP32 by FP32 divide to BF16, one a cycle, output FIFO
+       and east registers
+   * - ``engine_control``
+     - block credits, global stall, status bits and counters
+   * - ``config_ring``
+     - ring hop, ring registers, clock-domain crossings
+
+Pipeline and timing per block
+-----------------------------
+
+Times below are in cycles of ``core_clk`` at 16 lanes, for block *b* whose
+key unpacker issues channel 0 at cycle T(b). With enough input data and no
+stall, T(b+1) = T(b) + 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work on block b
+     - cycles
+   * - key unpacker
+     - issues channel c with its query element
+     - T(b) + c
+   * - score array
+     - accumulates channel c, hands the 16 scores over after channel 127
+     - about T(b) + 128 + 6
+   * - softmax
+     - probabilities and alpha of block b ready
+     - at most 56 cycles after the scores
+   * - value unpacker
+     - writes channel c into value SRAM b mod 2
+     - T(b) + 64 + c
+   * - weighted sum
+     - reads channel c from value SRAM b mod 2, accumulates it
+     - T(b) + 192 + c
+   * - output stage
+     - drains the head after the last block's last write, one channel a cycle
+     - 128 cycles a head
+
+The value unpacker starts block b as soon as the weighted sum has read
+channel 127 of block b-2 from the same SRAM, and the weighted sum starts
+block b as soon as the value unpacker has written channel 127 of block b. A
+value SRAM has one port, so its reads and writes never overlap, and both SRAMs
+are busy in every cycle at full rate. The value unpacker therefore fills its
+pipeline before the SRAM is free and holds it there (priming).
+
+The key unpacker may start a block only while fewer than three blocks have
+been started by it and not yet finished by the weighted sum (block credits).
+The three cover the block in the score array, the one in the softmax or its
+output register, and the one that the weighted sum is reading.
+
+Read bandwidth of the ingress buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer has one read port of one beat a cycle, shared by the two
+unpackers. A channel of width 8 is 128 bits, so an unpacker on 8-bit channels
+needs half a beat a cycle, and both together need the whole port. Headers add
+six beats a block for each unpacker. Widths that average 7 bits can still
+place long stretches of 8-bit channels in both unpackers at once. In the worst
+such case (112 channels of width 8 and 16 of width 0 in every block, the
+zero-width channels at the start of one block and at the end of the next),
+both unpackers need 160 payload beats and 12 header beats in 160 cycles, so
+they must enter the stretch with at least 12 beats read ahead. Each unpacker
+therefore holds up to eight payload beats and two header beats ahead of its
+window, 20 beats in all. The arbiter serves the request whose need is
+earliest.
+
+Stall and flow control
+----------------------
+
+The global stall is one registered signal. Its next state is asserted when
+the output FIFO holds six or more of its eight beats. The stall is registered
+separately in every unit (replicated registers, kept through synthesis), all
+loaded from the same next-state signal, and in the next cycle it holds every
+pipeline register and every pipeline clock-gate enable. One beat can still
+enter the FIFO in the cycle in which the next state rises, and none after,
+so the FIFO never overflows.
+
+The following are not stalled: the ingress buffer write side with its free
+list and ``kv_ready``, the query loader with ``query_ready``, the output FIFO
+read side with the east registers, the status counters, the stall and reset
+registers and the ring. ``kv_ready`` is a flip-flop that depends on the free
+entries and free descriptor slots alone.
+
+Missing input data and a busy resource (a value SRAM still being read, an
+accumulator half still waiting to drain, a full probability buffer, no block
+credit, a query slot not yet loaded) give bubbles and waits between units,
+never the global stall.
+
+SRAM reads
+~~~~~~~~~~
+
+No SRAM read is issued while the stall is high. Each reader of an SRAM has its
+own two-word read-data buffer. A returning word is written into the buffer in
+the cycle after its read, whatever the stall, and stays until its stage has
+taken it. A reader issues a read only if the buffer has room for it, counting
+the words held, the reads in flight and the word taken in this cycle. One word
+of storage is not enough: with reads in back-to-back cycles, a stall that
+rises after the second read leaves the first word untaken while the second
+returns.
+
+The readers are the two unpackers (of the ingress buffer, with their deeper
+read-ahead as buffer), the query element stream, the weighted sum (of the
+value SRAMs and of the accumulator) and the output stage's drain (of the
+accumulator).
+
+Ingress buffer
+~~~~~~~~~~~~~~
+
+The buffer is a pool of 64 entries of 256 bits, one entry across the four
+64x64 SRAMs. Descriptor beats are parsed as they arrive, queued by kind and
+not stored. Every other beat takes a free entry, and its index joins one of
+four index queues: key headers, key payload, value headers, value payload.
+An entry is freed when an unpacker reads it.
+
+The descriptor queues hold eight descriptors of each kind. A block waiting in
+a queue has its descriptor there and, once it has arrived, its six header
+beats in the pool, so at most ten whole blocks and the descriptor of an
+eleventh wait at once. On a stream that alternates key and value blocks that
+is at most six of one kind. ``kv_ready`` also requires three free places in each
+descriptor queue, so a stream that does not alternate cannot overflow them
+either.
+
+``kv_ready`` is registered. The input register captures a beat at the edge
+where ``kv_valid`` and ``kv_ready`` are both high and writes it into the pool
+in the next cycle. When ``kv_ready`` for cycle n+1 is computed in cycle n, two
+beats can still need an entry that the free count F(n) does not yet show: the
+beat in the input register, written at the end of cycle n, and a beat
+accepted at the end of cycle n. A beat accepted at the end of cycle n+1 needs
+a third. So ``kv_ready`` for cycle n+1 is high when F(n) is at least 3, and
+likewise for the descriptor queues. Freed entries are not counted in advance.
+
+With the free list at 64 entries and block pairs at a 7-bit average, the
+pool holds about one block pair ahead of the unpackers, which is what the key
+unpacker's 64-cycle lead over the value unpacker needs.
+
+Query store
+~~~~~~~~~~~
+
+The query SRAM has one port. The element stream reads one word in every
+fourth cycle (a fixed read slot, counted by a phase that advances only while
+the stall is low), and in any other cycle in which the loader does not write.
+The loader writes only outside the fixed read slot and has a one-word holding
+register, because ``query_ready`` is registered. A query load therefore never
+delays a block, and a block never delays a load by more than one cycle in
+four.
+
+Each slot is empty, ready or in use. A load waits (``query_ready`` low after
+its descriptor word) until its slot is empty, writes the 32 words and makes
+the slot ready. The first block of a head waits until its slot is ready and
+makes it in use. The score array frees the slot after the last channel of the
+head's last block. A head thus uses exactly one load, and a new load of a slot
+never overwrites a query that a head has not finished with.
+
+The key unpacker announces each key block's slot and first flag to the query
+store as soon as it takes the block's descriptor, and the query store prefetches
+the elements of the announced blocks in order into a buffer of four words.
+
+Accumulator and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator SRAM holds two heads. A word is {acc[2k+1], acc[2k]} of one
+head at address {half, k}, and head h of the stream uses half h mod 2. The
+weighted sum reads in cycles of phase 0 and writes one half-word per cycle
+through the write mask. The drain reads the other half in cycles of phase 1.
+The phase toggles only while the stall is low.
+
+When the weighted sum has written the last channel of a head's last block, it
+hands the head to the output stage with the head's running sum *l*. The drain
+captures *l* at that point, because a head of one block updates the other
+half's *l* before the drain ends. The weighted sum starts the first block of a
+head in a half only when no head of that half is still waiting for its drain
+to start. Both proceed at one channel a cycle and the drain starts first, so
+the drain of channel c always comes before the next head writes channel c.
+
+Unit interfaces
+---------------
+
+Every core unit has the inputs ``clk`` (``core_clk``), ``reset_in`` (the
+synchronized core reset, active high), ``stall_next`` and ``scan_en``. It
+registers ``reset_in`` and ``stall_next`` into its own ``reset`` and ``stall``
+registers, marked to be kept, and uses those. All signals between units are
+driven from registers unless the table says otherwise. A pulse is high for one
+cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
+
+.. list-table:: ``kv_ingress`` to the unpackers (prefix ``key_`` or ``value_``)
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``*_descriptor_valid``
+     - out
+     - a descriptor of this kind waits at the queue head
+   * - ``*_descriptor_take``
+     - in
+     - pulse: the unpacker takes the queue head
+   * - ``*_descriptor_slot``, ``_first``, ``_last``, ``_tokens[4:0]``,
+       ``_beats[6:0]``, ``_scale[31:0]``
+     - out
+     - the queue head, cleaned as the data formats state
+   * - ``*_header_available``, ``*_payload_available``
+     - out
+     - the index queue holds at least one beat
+   * - ``*_header_request``, ``*_payload_request``
+     - in
+     - combinational: read the next beat of that queue in this cycle
+   * - ``*_header_urgency[3:0]``, ``*_payload_urgency[3:0]``
+     - in
+     - combinational: cycles until the unpacker runs out, capped at 15
+   * - ``*_header_grant``, ``*_payload_grant``
+     - out
+     - combinational: the request was served and the read issued
+   * - ``read_data[255:0]``
+     - out
+     - the word read in the previous cycle, straight from the SRAMs
+   * - ``read_target[1:0]``, ``read_returning``
+     - out
+     - registered: which queue the returning word belongs to (0 key header,
+       1 key payload, 2 value header, 3 value payload)
+
+.. list-table:: ``key_unpack`` to ``score_array``
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``key_valid``
+     - one channel this cycle
+   * - ``key_elements[127:0]``
+     - decoded elements of the channel for tokens 0 to 15
+   * - ``key_query[7:0]``
+     - the query element of the same channel
+   * - ``key_first_channel``, ``key_last_channel``
+     - channel 0, channel 127
+   * - ``key_block_scale[31:0]``, ``key_block_tokens[4:0]``,
+       ``key_block_first``, ``key_block_last``, ``key_block_slot[2:0]``
+     - the block's descriptor, steady from channel 0 to channel 127
+
+.. list-table:: ``key_unpack`` and ``query_store``
+   :header-rows: 1
+
+   * - signal
+     - direction (from ``query_store``)
+     - meaning
+   * - ``announce_ready``
+     - out
+     - the query store can take another block announcement
+   * - ``announce``, ``announce_slot[2:0]``, ``announce_first``
+     - in
+     - pulse: a key block of this slot comes next
+   * - ``element_valid``, ``element[7:0]``
+     - out
+     - the next query element of the announced blocks, in order
+   * - ``element_take``
+     - in
+     - combinational: the key unpacker issues the channel of this element
+   * - ``release``, ``release_slot[2:0]`` (from ``score_array``)
+     - in
+     - pulse: the head on this slot has finished its last block
+
+.. list-table:: ``score_array`` to ``softmax``
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``score_valid``
+     - pulse: the block's scores are complete
+   * - ``scores[367:0]``
+     - INT23 score of token t in bits 23t+22 to 23t
+   * - ``score_scale[31:0]``, ``score_tokens[4:0]``, ``score_first``,
+       ``score_last``
+     - the block's descriptor
+
+The softmax's input register is free whenever ``score_valid`` can occur,
+because of the block credits and the softmax's latency of at most 56 cycles.
+
+.. list-table:: ``softmax`` to ``weighted_sum``
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``prob_valid``
+     - the results of one block are offered
+   * - ``prob_ready``
+     - from ``weighted_sum``: it takes them in this cycle if ``prob_valid``
+   * - ``probs[127:0]``
+     - p[t], unsigned, masked tokens zero
+   * - ``prob_alpha[31:0]``, ``prob_sum[31:0]``
+     - alpha and the running sum *l* after this block
+   * - ``prob_first``, ``prob_last``
+     - first and last block of the head
+
+.. list-table:: ``value_unpack`` and ``weighted_sum``
+   :header-rows: 1
+
+   * - signal
+     - direction (from ``value_unpack``)
+     - meaning
+   * - ``value_write``
+     - out
+     - write this channel word into the filling value SRAM in this cycle
+   * - ``value_write_channel[6:0]``, ``value_write_data[127:0]``
+     - out
+     - channel and its 16 decoded elements
+   * - ``value_write_scale[31:0]``
+     - out
+     - the block's value scale, valid with channel 127
+   * - ``value_buffer_empty[1:0]``
+     - in
+     - value SRAM x may be filled; block b uses SRAM b mod 2
+
+A write is issued only while the stall is low.
+
+.. list-table:: ``weighted_sum`` and ``output_stage``
+   :header-rows: 1
+
+   * - signal
+     - direction (from ``weighted_sum``)
+     - meaning
+   * - ``head_done``, ``head_half``, ``head_sum[31:0]``
+     - out
+     - pulse: a head's last write is done, with its half and *l*
+   * - ``drain_pending[1:0]``
+     - in
+     - a head of half x waits for its drain to start
+   * - ``accumulator_phase``
+     - out
+     - 1 in the drain's read cycles
+   * - ``drain_read``, ``drain_address[6:0]``
+     - in
+     - combinational: read the accumulator in this cycle (phase 1 only)
+   * - ``accumulator_data[63:0]``
+     - out
+     - the word read in the previous cycle, straight from the SRAM
+
+.. list-table:: ``engine_control``
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``fifo_count[3:0]``
+     - in, from ``output_stage``
+     - beats held in the output FIFO
+   * - ``stall_next``
+     - out, to every unit
+     - fifo_count >= 6, low in reset
+   * - ``block_start``
+     - in, from ``key_unpack``
+     - pulse: channel 0 of a block issued
+   * - ``block_done``
+     - in, from ``weighted_sum``
+     - pulse: channel 127 of a block read
+   * - ``block_credit``
+     - out, to ``key_unpack``
+     - fewer than three blocks started and not done
+   * - ``head_drained``
+     - in, from ``output_stage``
+     - pulse: the last beat of a head entered the FIFO
+   * - ``error_descriptor``, ``error_scale``
+     - in, from ``kv_ingress``
+     - pulse: a descriptor had that error
+   * - ``error_width``, ``error_count``
+     - in, from the unpackers (one pair each)
+     - pulse: a block had that error
+   * - ``status[3:0]``, ``block_count[15:0]``, ``head_count[15:0]``,
+       ``stall_count[15:0]``
+     - out, to ``config_ring``
+     - sticky status and counters
+
+.. list-table:: ``config_ring`` to the core
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``engine_enable``
+     - control bit 0, synchronized into the core; 0 holds ``kv_ready`` and
+       ``query_ready`` low
+   * - ``status_clear``
+     - control bit 1, synchronized into the core; 1 holds the status bits
+       clear
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - wrapper
+     - use
+   * - ingress buffer, 4x
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28.0
+     - ``sram_ingress``
+     - one 256-bit entry across the four
+   * - query store
+     - ``fakeram7_256x32`` (1RW)
+     - 8.36 x 42.0
+     - ``sram_query``
+     - eight slots of 32 words at address {slot, word}
+   * - value buffer, 2x
+     - ``fakeram_256x128`` (1RW)
+     - 16.72 x 84.0
+     - ``sram_value``
+     - one decoded block each, channel c at address c
+   * - accumulator
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.6
+     - ``sram_accumulator``
+     - two heads of 128 FP32 values
+
+The macros have a typical timing view only, so every timing figure that rests
+on them is an estimate and they carry a 10% derate. Their power is taken as
+3 mW for each 256x128 macro and 1.5 mW for each other macro.
+
+A read returns its word after the clock edge that takes the address. The
+behavioural models return the old word when a 1R1W macro is read and written
+at one address in the same cycle; the design never does that.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (1.176 ns) clocks everything but the ring. ``ring_clk`` (10 ns,
+asynchronous) clocks the ring hop, the ring registers and the ring side of
+the crossings.
+
+Each reset pin passes a two-flip-flop synchronizer in its own domain. In the
+core, every unit registers the synchronized reset once more (one register per
+unit, kept through synthesis) and uses it as a synchronous reset. The internal
+core reset therefore follows ``core_rst_n`` by three ``core_clk`` cycles in
+both directions. The ring side uses its synchronized reset directly, two
+``ring_clk`` cycles after the pin.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - why
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles
+     - 2 synchronizer cycles, 1 distribution cycle, 1 cycle of asserted reset
+       to clear every pipeline valid bit, FIFO pointer and state register, and
+       margin for the core side of the snapshot handshake
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - 2 synchronizer cycles, 1 cycle of asserted reset, 1 of margin
+
+A reset of one domain alone leaves the other domain running. The crossings
+recover by themselves, as stated in the interface document.
+
+The control bits of the ring cross into the core through two-flip-flop
+synchronizers. The status bits and counters cross into the ring by a toggle
+request and acknowledge handshake that copies them into a holding register in
+the core; the ring copies the holding register only after it has seen the
+acknowledge through its own synchronizer.
+
+Clock gating and scan
+---------------------
+
+Every pipeline stage group has one ASAP7 ICG (``ICGx1_ASAP7_75t_L``) behind the
+wrapper ``clock_gate``, with its test enable on ``scan_en``. Each enable
+includes the inverted stall register of its unit.
+
+Scan uses sixteen chains of scan flip-flops, fifteen in the core domain and
+one in the ring domain, so no chain crosses clocks. The RTL has the scan ports
+with ``scan_out`` tied low; the chains are stitched after placement.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the north stream to the east output.
+
+::
+
+    north: kv pins over the west half
+   +---------------------------------------------------------------------------+
+   | kv registers (full-width rows)        | VA     | dot     | VB     |  | AC    |
+   |  [IB0|IB1]   [IB2|IB3]                | 256x128| product | 256x128|FP| 128x64|
+   |  key_unpack     value_unpack -------> | MY     | >=18 um | R0     |32| pins W|
+   | QS                                    | pins E |         | pins W |  +-------+
+   |256x32  score_array (16 lanes)         +--------+         +--------+ divider  |
+   | pins E  softmax      engine_control        (rows only below the     out FIFO | east:
+   |                                             value SRAMs)                     | out pins
+   +---------------------------------------------------------------------------+
+    south: ring, scan, clocks and resets
+
+The outline is a 3:2 rectangle sized for 54% utilization, counted as the
+synthesized cells with scan flip-flops plus the macros over the core area.
+The size derived from the first synthesis is in the section Outline below.
+
+Outline
+~~~~~~~
+
+To be derived from the first synthesis.
