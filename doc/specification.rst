@@ -4,13 +4,11 @@ SCUTUM-ATTN specification
 SCUTUM-ATTN is one of the 64 decode attention engines of the inference die.
 It takes one query head, streams that head's compressed key and value blocks
 past it with an online softmax, and returns the 128 attention outputs of the
-head in BF16. The block is implemented flat on ASAP7 and closes at 1,176 ps
-(850 MHz) at SS, 0.63 V, 100 C.
+head in BF16. The block is implemented flat on ASAP7 for 1,176 ps (850 MHz)
+at SS, 0.63 V, 100 C.
 
-This document is the plan of the block: formats, arithmetic, units, pipeline,
-flow control, memories, clocking, resets, scan and floorplan. The ports, the
-ring registers and the outcome of every transfer are in the SCUTUM-ATTN
-interface document.
+The ports, the ring registers and the outcome of every transfer are given in
+the SCUTUM-ATTN interface document.
 
 Overview
 --------
@@ -45,7 +43,7 @@ A query load is 33 words on the west port.
    * - word
      - contents
    * - 0
-     - descriptor: slot number in bits 2:0, other bits ignored
+     - descriptor, with the slot number in bits 2:0 and the other bits ignored
    * - 1 to 32
      - word *i* carries elements 4(i-1) to 4(i-1)+3, element 4(i-1) in bits 7:0
 
@@ -122,8 +120,8 @@ of token *t* is the unsigned field of *w(c)* bits starting at bit
 
 The decoded element of token *t* in channel *c* is:
 
-* base + residual, saturated to -128 to 127, for a width of 0 to 8;
-* base, for a width of 9 to 15, which sets the width error bit.
+* base + residual, saturated to -128 to 127, for a width of 0 to 8
+* base alone, for a width of 9 to 15, which sets the width error bit
 
 A width of 9 to 15 still advances *S* by its own value. The payload count
 that the widths call for is ceil(16 S(128) / 256) = ceil(S(128) / 16). A
@@ -148,12 +146,12 @@ Every FP32 operation below computes the exact result and rounds it once to a
 exponent. Then:
 
 * a rounded magnitude below 2^-126 is flushed to zero with the sign of the
-  exact result;
+  exact result
 * a rounded magnitude above the largest finite FP32 value (2^128 - 2^104)
-  saturates to that value with its sign.
+  saturates to that value with its sign
 
-Inputs are flushed too: an FP32 operand whose exponent field is 0 is taken as
-zero with its sign. No infinity or NaN is ever produced inside the block, and
+Inputs are flushed too, and an FP32 operand whose exponent field is 0 is taken
+as zero with its sign. No infinity or NaN is ever produced inside the block, and
 the only FP32 inputs from outside are the descriptor scales, which the ingress
 cleans as stated above.
 
@@ -204,7 +202,7 @@ FP32 value x <= 0, let y = -x.
 * Otherwise Y = floor(y 2^16), an integer below 2^22, i = Y >> 16 (0 to 63),
   f = Y mod 2^16, j = f >> 10 (0 to 63) and r = f mod 2^10.
 * T[j] = round(2^(23 - j/64)) for j = 0 to 64, so T[0] = 2^23 and
-  T[64] = 2^22. The rounding of the table is to nearest; no entry is a tie.
+  T[64] = 2^22. The table is rounded to nearest, and no entry is a tie.
 * mant = T[j] - floor((T[j] - T[j+1]) r / 2^10), an integer in
   (2^22, 2^23].
 * E(x) = mant 2^(-23-i), which is exact in FP32 and always normal.
@@ -339,9 +337,8 @@ own two-word read-data buffer. A returning word is written into the buffer in
 the cycle after its read, whatever the stall, and stays until its stage has
 taken it. A reader issues a read only if the buffer has room for it, counting
 the words held, the reads in flight and the word taken in this cycle. One word
-of storage is not enough: with reads in back-to-back cycles, a stall that
-rises after the second read leaves the first word untaken while the second
-returns.
+of storage is not enough, because a stall that rises after reads in
+back-to-back cycles leaves the first word untaken while the second returns.
 
 The readers are the two unpackers (of the ingress buffer, with their deeper
 read-ahead as buffer), the query element stream, the weighted sum (of the
@@ -384,8 +381,9 @@ Query store
 The query SRAM has one port. The element stream reads one word in every
 fourth cycle (a fixed read slot, counted by a phase that advances only while
 the stall is low), and in any other cycle in which the loader does not write.
-The loader writes only outside the fixed read slot and has a one-word holding
-register, because ``query_ready`` is registered. A query load therefore never
+The loader writes only outside the fixed read slot, except while the stall is
+high, when no read is issued and the loader may use every cycle. It has a
+one-word holding register, because ``query_ready`` is registered. A query load therefore never
 delays a block, and a block never delays a load by more than one cycle in
 four.
 
@@ -395,6 +393,10 @@ the slot ready. The first block of a head waits until its slot is ready and
 makes it in use. The score array frees the slot after the last channel of the
 head's last block. A head thus uses exactly one load, and a new load of a slot
 never overwrites a query that a head has not finished with.
+
+Query loads must arrive in the order of the heads that use them. A load
+waiting for its slot holds back every later west word, so a load sent ahead of
+an earlier head's load can deadlock the block.
 
 The key unpacker announces each key block's slot and first flag to the query
 store as soon as it takes the block's descriptor, and the query store prefetches
@@ -438,7 +440,7 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
      - a descriptor of this kind waits at the queue head
    * - ``*_descriptor_take``
      - in
-     - pulse: the unpacker takes the queue head
+     - the unpacker takes the queue head (pulse)
    * - ``*_descriptor_slot``, ``_first``, ``_last``, ``_tokens[4:0]``,
        ``_beats[6:0]``, ``_scale[31:0]``
      - out
@@ -448,20 +450,20 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
      - the index queue holds at least one beat
    * - ``*_header_request``, ``*_payload_request``
      - in
-     - combinational: read the next beat of that queue in this cycle
+     - read the next beat of that queue in this cycle (combinational)
    * - ``*_header_urgency[3:0]``, ``*_payload_urgency[3:0]``
      - in
-     - combinational: cycles until the unpacker runs out, capped at 15
+     - cycles until the unpacker runs out, capped at 15 (combinational)
    * - ``*_header_grant``, ``*_payload_grant``
      - out
-     - combinational: the request was served and the read issued
+     - the request was served and the read issued (combinational)
    * - ``read_data[255:0]``
      - out
      - the word read in the previous cycle, straight from the SRAMs
    * - ``read_target[1:0]``, ``read_returning``
      - out
-     - registered: which queue the returning word belongs to (0 key header,
-       1 key payload, 2 value header, 3 value payload)
+     - which queue the returning word belongs to (registered), 0 key header,
+       1 key payload, 2 value header, 3 value payload
 
 .. list-table:: ``key_unpack`` to ``score_array``
    :header-rows: 1
@@ -491,16 +493,16 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
      - the query store can take another block announcement
    * - ``announce``, ``announce_slot[2:0]``, ``announce_first``
      - in
-     - pulse: a key block of this slot comes next
+     - a key block of this slot comes next (pulse)
    * - ``element_valid``, ``element[7:0]``
      - out
      - the next query element of the announced blocks, in order
    * - ``element_take``
      - in
-     - combinational: the key unpacker issues the channel of this element
+     - the key unpacker issues the channel of this element (combinational)
    * - ``release``, ``release_slot[2:0]`` (from ``score_array``)
      - in
-     - pulse: the head on this slot has finished its last block
+     - the head on this slot has finished its last block (pulse)
 
 .. list-table:: ``score_array`` to ``softmax``
    :header-rows: 1
@@ -508,7 +510,7 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
    * - signal
      - meaning
    * - ``score_valid``
-     - pulse: the block's scores are complete
+     - the block's scores are complete (pulse)
    * - ``scores[367:0]``
      - INT23 score of token t in bits 23t+22 to 23t
    * - ``score_scale[31:0]``, ``score_tokens[4:0]``, ``score_first``,
@@ -551,7 +553,7 @@ because of the block credits and the softmax's latency of at most 56 cycles.
      - the block's value scale, valid with channel 127
    * - ``value_buffer_empty[1:0]``
      - in
-     - value SRAM x may be filled; block b uses SRAM b mod 2
+     - value SRAM x may be filled, and block b uses SRAM b mod 2
 
 A write is issued only while the stall is low.
 
@@ -563,7 +565,7 @@ A write is issued only while the stall is low.
      - meaning
    * - ``head_done``, ``head_half``, ``head_sum[31:0]``
      - out
-     - pulse: a head's last write is done, with its half and *l*
+     - a head's last write is done, with its half and *l* (pulse)
    * - ``drain_pending[1:0]``
      - in
      - a head of half x waits for its drain to start
@@ -572,7 +574,7 @@ A write is issued only while the stall is low.
      - 1 in the drain's read cycles
    * - ``drain_read``, ``drain_address[6:0]``
      - in
-     - combinational: read the accumulator in this cycle (phase 1 only)
+     - read the accumulator in this cycle, in phase 1 only (combinational)
    * - ``accumulator_data[63:0]``
      - out
      - the word read in the previous cycle, straight from the SRAM
@@ -591,22 +593,22 @@ A write is issued only while the stall is low.
      - fifo_count >= 6, low in reset
    * - ``block_start``
      - in, from ``key_unpack``
-     - pulse: channel 0 of a block issued
+     - channel 0 of a block issued (pulse)
    * - ``block_done``
      - in, from ``weighted_sum``
-     - pulse: channel 127 of a block read
+     - channel 127 of a block read (pulse)
    * - ``block_credit``
      - out, to ``key_unpack``
      - fewer than three blocks started and not done
    * - ``head_drained``
      - in, from ``output_stage``
-     - pulse: the last beat of a head entered the FIFO
+     - the last beat of a head entered the FIFO (pulse)
    * - ``error_descriptor``, ``error_scale``
      - in, from ``kv_ingress``
-     - pulse: a descriptor had that error
+     - a descriptor had that error (pulse)
    * - ``error_width``, ``error_count``
      - in, from the unpackers (one pair each)
-     - pulse: a block had that error
+     - a block had that error (pulse)
    * - ``status[3:0]``, ``block_count[15:0]``, ``head_count[15:0]``,
        ``stall_count[15:0]``
      - out, to ``config_ring``
@@ -618,11 +620,11 @@ A write is issued only while the stall is low.
    * - signal
      - meaning
    * - ``engine_enable``
-     - control bit 0, synchronized into the core; 0 holds ``kv_ready`` and
-       ``query_ready`` low
+     - control bit 0, synchronized into the core, which holds ``kv_ready``
+       and ``query_ready`` low while it is 0
    * - ``status_clear``
-     - control bit 1, synchronized into the core; 1 holds the status bits
-       clear
+     - control bit 1, synchronized into the core, which holds the status
+       bits clear while it is 1
 
 Memories
 --------
@@ -662,7 +664,7 @@ on them is an estimate and they carry a 10% derate. Their power is taken as
 
 A read returns its word after the clock edge that takes the address. The
 behavioural models return the old word when a 1R1W macro is read and written
-at one address in the same cycle; the design never does that.
+at one address in the same cycle. The design never does that.
 
 Clocks, resets and crossings
 ----------------------------
@@ -693,25 +695,77 @@ both directions. The ring side uses its synchronized reset directly, two
      - 4 ``ring_clk`` cycles
      - 2 synchronizer cycles, 1 cycle of asserted reset, 1 of margin
 
-A reset of one domain alone leaves the other domain running. The crossings
+A reset of one domain alone leaves the other domain running. A core reset
+clears every head in progress, the running maximum, sum and accumulators, the
+query slots and the output FIFO. After it, the north stream must start again
+with the first key block of a head, the west port with the descriptor word of
+a query load, and every query must be loaded again. The crossings
 recover by themselves, as stated in the interface document.
 
 The control bits of the ring cross into the core through two-flip-flop
-synchronizers. The status bits and counters cross into the ring by a toggle
-request and acknowledge handshake that copies them into a holding register in
-the core; the ring copies the holding register only after it has seen the
-acknowledge through its own synchronizer.
+synchronizers. The status bits and counters cross into the ring as a snapshot,
+described in the next section.
 
-Clock gating and scan
----------------------
+Status bits and counters
+------------------------
+
+``engine_control`` keeps four sticky status bits and three counters in the
+core. You read them through the ring as a snapshot, in the registers
+``STATUS``, ``BLOCKS``, ``HEADS`` and ``STALLS`` of the SCUTUM-ATTN interface
+document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit or counter
+     - set or counted when
+   * - status bit 0, count error
+     - a block's descriptor count *P* differs from the count that its widths
+       call for
+   * - status bit 1, width error
+     - a block has a channel of width 9 to 15
+   * - status bit 2, scale error
+     - a descriptor's scale has the exponent field 255
+   * - status bit 3, descriptor error
+     - a key block's tokens field is outside 1 to 16, or a descriptor's beats
+       field is above 120
+   * - ``block_count``
+     - the weighted sum reads channel 127 of a block
+   * - ``head_count``
+     - the last beat of a head enters the output FIFO
+   * - ``stall_count``
+     - a cycle has the global stall high
+
+A status bit stays set until you clear it with ``CONTROL`` bit 1 (status
+clear). While that bit is 1 the status bits are held clear, and errors in that
+time are not recorded. Status clear leaves the counters alone. A core reset clears the status bits
+and the counters, and a ring reset clears only the ring's snapshot copy.
+
+A write to ``SNAPSHOT`` starts a toggle request and acknowledge handshake. The
+core copies the status bits and all three counters into a holding register in
+one cycle, and the ring copies the holding register only after it has seen the
+acknowledge through its own synchronizer. A ring read therefore returns the
+last complete snapshot, never a mix of two.
+
+Clock gating
+------------
 
 Every pipeline stage group has one ASAP7 ICG (``ICGx1_ASAP7_75t_L``) behind the
 wrapper ``clock_gate``, with its test enable on ``scan_en``. Each enable
 includes the inverted stall register of its unit.
 
-Scan uses sixteen chains of scan flip-flops, fifteen in the core domain and
-one in the ring domain, so no chain crosses clocks. The RTL has the scan ports
-with ``scan_out`` tied low; the chains are stitched after placement.
+Scan
+----
+
+The block has full scan. Its flip-flops are ASAP7 scan flip-flops (SDFH, with
+an inverted output) in sixteen chains. Chains 0 to 14 hold the ``core_clk``
+flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses
+clocks. In the mode ``shift`` both clocks run at 10 ns with ``scan_en`` high.
+Because ``scan_en`` is also the test enable of every clock gate, every
+flip-flop shifts whatever the stall and the stage enables.
+
+The RTL has the scan ports with ``scan_out`` tied low. The chains are stitched
+after placement.
 
 Floorplan
 ---------

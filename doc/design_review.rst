@@ -1,0 +1,171 @@
+SCUTUM-ATTN design review
+=========================
+
+The architecture plan of SCUTUM-ATTN was reviewed before design work began.
+The review had only the requirements and the plan. It worked concrete cases
+through them (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed the budgets and kept only the faults that it could show
+with a failing case. Findings R1 to R12 come from that review. R13 to R15 were
+found in a second reading of the plan. The plan was fixed for every finding,
+and the SCUTUM-ATTN specification carries each fix.
+
+The runs in the last column are runs of the top-level testbench, selected with
+``+test=NAME``. The workload run prints ``FIGURE block_cycles_over``, the
+largest excess of a measured block over 128 cycles, which must be 0 wherever
+the table names it. CI runs the flow through global placement together with
+the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The descriptor gave no block length, so the start of a value block was
+       known only after the key unpacker had summed all 128 widths, about 100
+       cycles late. A block took about 256 cycles.
+     - The descriptor beat carries the payload beat count. The ingress parses
+       descriptors on arrival and queues them by kind.
+     - ``workload`` (consecutive blocks of different width sums), ``widths``
+   * - R2
+     - serious
+     - A 64-entry buffer freed in arrival order cannot keep key block b while
+       value block b, which arrives after it, is being read. Keys at 8 bits
+       and values at 6 bits needed 67 to 69 entries at a value lag of 24
+       cycles.
+     - A pool whose entries are freed when read, with key and value index
+       queues. The value unpacker and the weighted sum run half a block
+       behind the key unpacker.
+     - ``workload`` with keys at 8 bits and values at 6 bits,
+       ``block_cycles_over`` 0
+   * - R3
+     - serious
+     - Keys at 8 bits on channels 30 to 93 and values at 8 bits on channels 0
+       to 63 need 71 reads in 64 cycles from the one read port, about seven
+       bubbles a block.
+     - Read-ahead in each unpacker and an arbiter that serves the earliest
+       need. R13 sets the depth.
+     - ``workload`` with this width pattern, ``block_cycles_over`` 0
+   * - R4
+     - serious
+     - Every query element and key at -128 gives a score of 2^21, which wraps
+       in INT22 and gives the best token a probability of 0.
+     - INT23 score accumulators in the RTL and the model.
+     - ``arith``, expecting a score of 2,097,152 and p = 255
+   * - R5
+     - serious
+     - A read-data register shared by the accumulator's two readers loses the
+       weighted sum's word when the stall rises between the weighted-sum read
+       and the drain read.
+     - Each reader has its own read-data register, loaded in the cycle after
+       its read whatever the stall. No read is issued while the stall is
+       high. R14 makes it a two-word buffer.
+     - ``stall``, with the stall rising at every cycle offset of a drain that
+       overlaps an accumulation
+   * - R6
+     - serious
+     - A registered ``out_ready`` shows beats A, A, B, C for ready 1, 1, 0, 1,
+       so A is taken twice and B is lost.
+     - ``out_ready`` drives the output register's load enable and the FIFO
+       read directly, within the 551 ps that the east budget leaves.
+     - ``stall`` (ready 1, 1, 0, 1), ``workload`` (random ready, checked
+       exactly once and in order)
+   * - R7
+     - serious
+     - A key block with one channel at width 15 and the rest at 8 is 65 beats
+       as sent, but a decoder that takes the width as 8 expects 64 and
+       misframes every later block. A block whose widths are all zero had no
+       defined length.
+     - The payload is ceil(16 S(128) / 256) beats with the widths as sent.
+       Framing follows the descriptor's count alone. A width of 9 to 15
+       advances by its own value and decodes to the base. A mismatch sets a
+       sticky bit.
+     - ``widths`` (the width-15 block followed by normal blocks), ``zero``
+   * - R8
+     - moderate
+     - A finite scale of -2^110 makes every score -inf and s - m NaN. A scale
+       of 2^110 gives two +inf scores that both become NaN.
+     - FP32 results saturate at the largest finite value, exp2 gives 0 below
+       its range, and an infinite or NaN scale sets a sticky bit and is used
+       as zero.
+     - ``arith``, with scales of +-2^110, +-inf and NaN at the largest scores
+   * - R9
+     - serious
+     - The accumulator under a value SRAM needs 84 + 33.6 um plus halos,
+       more than the 119 um core height.
+     - The accumulator stands east of VB, with the FP32 rescale-and-add
+       between them. Nothing shares a column with a value SRAM.
+     - CI global placement (illegal macro), floorplan check (keep-outs)
+   * - R10
+     - none
+     - The clock insertion delay was counted inside the 376 ps north output
+       window, which a clock pin in the middle of the south edge would
+       exceed. Port budgets count from the mean clock arrival at the
+       registers, so the insertion delay cancels and only the port registers'
+       skew to the mean remains.
+     - No change. The integration notes give the insertion delay at SS and FF
+       for the top to balance, and the north port registers are held near
+       the mean.
+     - SS timing of ``kv_ready`` and ``kv_data`` after clock tree synthesis
+       and after routing, the skew and insertion-delay script
+   * - R11
+     - serious
+     - A 32-word query load written on back-to-back cycles holds the query
+       SRAM's only port for 28 cycles beyond what the element stream's
+       read-data register covers, so a block takes up to 156 cycles.
+     - The element stream has a fixed read slot, one cycle in four. The
+       loader writes in the other cycles through a one-word holding register.
+     - ``query``, with ``query_valid`` held high through a whole load during a
+       block and no block over 128 cycles
+   * - R12
+     - moderate
+     - A 10 um channel between the value SRAMs has about 504 um2 of rows, and
+       the dot product with its read registers and hold buffers needs about
+       510 um2.
+     - The channel is at least 18 um wide.
+     - CI global placement (density and overflow), floorplan check (channel
+       width)
+   * - R13
+     - serious
+     - Two beats of read-ahead cannot hold full rate at a 7-bit average,
+       because header reads load the shared read port as well. In the worst
+       case of the specification's section Read bandwidth of the ingress
+       buffer, both unpackers need 160 payload and 12 header beats in 160
+       cycles, so they must enter the stretch with 12 beats read ahead.
+     - Eight payload beats and two header beats of read-ahead in each
+       unpacker.
+     - ``workload`` with that width pattern, ``block_cycles_over`` 0
+   * - R14
+     - serious
+     - With one read-data register per reader, a stall that rises after reads
+       in back-to-back cycles leaves the first word untaken while the second
+       returns, and a word is lost.
+     - Two-word read-data buffers and the read rule of the specification's
+       section SRAM reads.
+     - ``stall``, sweeping the stall over every cycle offset
+   * - R15
+     - serious
+     - Blocks with few or no payload beats fill the descriptor queues while
+       the pool stays nearly empty, and ``kv_ready``, which counted only free
+       entries, let the queues overflow.
+     - Eight-deep descriptor queues, and ``kv_ready`` requires three free
+       places in each of them.
+     - ``zero``, zero-width blocks under a long output stall
+
+The review also raised points that it could not show failing: the free
+entries that a registered ``kv_ready`` needs for beats in flight, a torn read
+of the status snapshot and the priming of the value unpacker. The
+specification settles them in the sections Ingress buffer, Status bits and
+counters, and Pipeline and timing per block. Two smaller points were folded
+into the plan as they stood. The drain captures its head's running sum when
+it starts, and after a core reset alone the north, west and east neighbours
+restart at a block or packet boundary.
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.
