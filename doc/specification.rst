@@ -555,7 +555,12 @@ because of the block credits and the softmax's latency of at most 56 cycles.
      - in
      - value SRAM x may be filled, and block b uses SRAM b mod 2
 
-A write is issued only while the stall is low.
+A write is issued only while the stall is low. ``value_write`` is the one
+interface signal that is not a register output: it is the write stage's valid
+bit gated by ``value_buffer_empty`` and the stall, so that the write of
+channel 0 follows the weighted sum's last read of the SRAM with no bubble.
+``value_buffer_empty[x]`` is a register that rises in the cycle after the read
+of channel 127 from SRAM x and falls after the write of channel 127 into it.
 
 .. list-table:: ``weighted_sum`` and ``output_stage``
    :header-rows: 1
