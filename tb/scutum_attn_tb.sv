@@ -1,0 +1,1289 @@
+// SCUTUM-ATTN top-level testbench
+`timescale 1ns/1ps
+
+module scutum_attn_tb;
+
+  localparam int CASE_DEPTH = 8;
+  localparam int HEAD_DEPTH = 8192;
+  localparam int PLAN_DEPTH = 4096;
+  localparam int LOAD_WORDS = 33;
+  localparam int HEAD_BEATS = 32;
+
+  localparam int CORE_RESET_MINIMUM = 8;
+  localparam int RING_RESET_MINIMUM = 4;
+  localparam real RING_PERIOD = 10.0;
+
+  // The core reset reaches the units three edges after the pin and the port
+  // flip-flops one edge later, so the ports are checked from the fourth edge.
+  localparam int RESET_TO_PORTS = 4;
+
+  localparam int WATCHDOG_IDLE = 20000;
+  localparam int WATCHDOG_TOTAL = 400000;
+  localparam int SWEEP_OFFSETS = 48;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_PATTERN = 3;
+  localparam int READY_LONG_LOW = 4;
+  localparam int READY_SWEEP = 5;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_SNAPSHOT = 8'h02;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+  localparam logic [7:0] ADDRESS_SCRATCH = 8'h0A;
+
+  // clocks, resets and ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         kv_valid;
+  logic         kv_ready;
+  logic [255:0] kv_data;
+  logic         query_valid;
+  logic         query_ready;
+  logic [31:0]  query_data;
+  logic         out_valid;
+  logic         out_ready;
+  logic [63:0]  out_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  scutum_attn dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .kv_valid       (kv_valid),
+    .kv_ready       (kv_ready),
+    .kv_data        (kv_data),
+    .query_valid    (query_valid),
+    .query_ready    (query_ready),
+    .query_data     (query_data),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  logic checks_paused;
+
+  tb_north_driver u_north (
+    .clk      (core_clk),
+    .kv_ready (kv_ready),
+    .kv_valid (kv_valid),
+    .kv_data  (kv_data)
+  );
+
+  tb_west_driver u_west (
+    .clk         (core_clk),
+    .query_ready (query_ready),
+    .query_valid (query_valid),
+    .query_data  (query_data)
+  );
+
+  tb_east_monitor u_east (
+    .clk           (core_clk),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_ready     (out_ready),
+    .kv_valid      (kv_valid),
+    .checks_paused (checks_paused)
+  );
+
+  tb_ring_port u_ring (
+    .clk            (ring_clk),
+    .reset_pin      (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // run settings
+  string test_name;
+  int    seed;
+  real   core_period;
+  real   ring_phase;
+  int    errors = 0;
+
+  // cases
+  int    cases_loaded = 0;
+  string case_name [CASE_DEPTH];
+  int    case_status [CASE_DEPTH];
+  int    case_blocks [CASE_DEPTH];
+  int    case_heads [CASE_DEPTH];
+  int    case_first_head [CASE_DEPTH];
+  int    case_first_word [CASE_DEPTH];
+  int    case_first_out [CASE_DEPTH];
+  int    heads_loaded = 0;
+  logic [32:0] head_blocks [HEAD_DEPTH];
+  int    head_first_pair [HEAD_DEPTH];
+  logic [32:0] meta [8];
+
+  // plan of heads for the current run
+  int     plan_heads = 0;
+  longint plan_beats_total = 0;
+  int     plan_case [PLAN_DEPTH];
+  longint plan_stream_start [PLAN_DEPTH];
+  longint plan_keys_done [PLAN_DEPTH];
+  int     load_previous [PLAN_DEPTH];
+  int     slot_user [8];
+
+  // port bookkeeping
+  longint core_cycle = 0;
+  longint north_taken = 0;
+  longint west_taken = 0;
+  int     busy_slot_loads = 0;
+  int     idle_cycles = 0;
+  logic [15:0] core_pin_samples = '1;
+  logic   first_reset_done = 1'b0;
+  logic   engine_off = 1'b0;
+
+  // counts that a snapshot must show
+  int   expect_blocks = 0;
+  int   expect_heads = 0;
+  logic [3:0] expect_status = 4'h0;
+  logic status_exact = 1'b1;
+
+  function automatic int total_errors();
+    return errors + u_north.error_count + u_west.error_count + u_east.error_count + u_ring.error_count;
+  endfunction
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s: %s", test_name, message);
+    errors++;
+  endtask
+
+  task automatic note(input string message);
+    $display("%t %s: %s", $realtime, test_name, message);
+  endtask
+
+  // port checks
+
+  assign checks_paused = !first_reset_done || !core_rst_n || (core_pin_samples != 16'hFFFF);
+
+  always @(posedge core_clk) begin
+    int head;
+    int word;
+    int previous;
+
+    core_cycle++;
+
+    // check that no port accepts a transfer in reset
+    if (core_pin_samples[RESET_TO_PORTS - 1] == 1'b0) begin
+      if (kv_ready !== 1'b0) begin
+        fail("kv_ready is not low while the core is in reset");
+      end
+      if (query_ready !== 1'b0) begin
+        fail("query_ready is not low while the core is in reset");
+      end
+      if (out_valid !== 1'b0) begin
+        fail("out_valid is not low while the core is in reset");
+      end
+    end
+
+    // check control outputs for unknowns
+    if (!checks_paused && (^{kv_ready, query_ready, out_valid}) === 1'bx) begin
+      fail($sformatf("unknown control output: kv_ready %b query_ready %b out_valid %b", kv_ready, query_ready, out_valid));
+    end
+
+    // check the engine enable
+    if (engine_off && (kv_ready !== 1'b0 || query_ready !== 1'b0)) begin
+      fail($sformatf("kv_ready %b query_ready %b with CONTROL bit 0 cleared", kv_ready, query_ready));
+    end
+
+    // follow query loads and their slots
+    if (query_valid && query_ready === 1'b1) begin
+      head = int'(west_taken / LOAD_WORDS);
+      word = int'(west_taken % LOAD_WORDS);
+      if (head < PLAN_DEPTH && word == 0) begin
+        previous = slot_user[query_data[2:0]];
+        load_previous[head] = previous;
+        slot_user[query_data[2:0]] = head;
+        if (previous >= 0 && north_taken < plan_keys_done[previous]) begin
+          busy_slot_loads++;
+        end
+      end else if (head < PLAN_DEPTH && word >= 2 && load_previous[head] >= 0) begin
+        // One word may wait in the loader's holding register, the rest must wait for the slot.
+        if (north_taken < plan_keys_done[load_previous[head]]) begin
+          fail($sformatf("word %0d of the query load of head %0d taken while head %0d still holds its slot", word, head, load_previous[head]));
+        end
+      end
+      west_taken++;
+      idle_cycles = 0;
+    end
+
+    if (kv_valid && kv_ready === 1'b1) begin
+      north_taken++;
+      idle_cycles = 0;
+    end
+    if (out_valid === 1'b1 && out_ready) begin
+      idle_cycles = 0;
+    end
+
+    core_pin_samples = {core_pin_samples[14:0], core_rst_n};
+
+    // watch for a stalled run
+    idle_cycles++;
+    if (idle_cycles > WATCHDOG_IDLE) begin
+      fail($sformatf("no transfer on any port for %0d cycles (%0d of %0d heads out)", WATCHDOG_IDLE, u_east.head_next, u_east.head_end));
+      idle_cycles = 0;
+    end
+    if (core_cycle > WATCHDOG_TOTAL) begin
+      fail($sformatf("run still going after %0d core cycles", WATCHDOG_TOTAL));
+    end
+  end
+
+  // End the run shortly after the first failure
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (total_errors() > 0) begin
+        repeat (20) begin
+          @(posedge core_clk);
+        end
+        $display("BENCH FAIL: %s: %0d checks failed", test_name, total_errors());
+        $finish;
+      end
+    end
+  end
+
+  // cases and plans
+
+  task automatic load_case(input string name, output int id);
+    int count;
+    int sum;
+    int first_pair;
+    int pair_count;
+    int first_word;
+    int first_out;
+    int pair;
+    logic [31:0] descriptor;
+
+    id = cases_loaded;
+    for (int i = 0; i < 8; i++) begin
+      meta[i] = {1'b1, 32'd0};
+    end
+    $readmemh({"tests/cases/", name, ".meta.hex"}, meta);
+    count = 0;
+    while (count < 8 && !meta[count][32]) begin
+      count++;
+    end
+    if (count != 6) begin
+      fail($sformatf("%s.meta.hex has %0d lines, expected 6", name, count));
+      return;
+    end
+
+    // read the heads and their block counts
+    for (int i = heads_loaded; i < HEAD_DEPTH; i++) begin
+      head_blocks[i] = {1'b1, 32'd0};
+    end
+    $readmemh({"tests/cases/", name, ".heads.hex"}, head_blocks, heads_loaded);
+    count = 0;
+    sum = 0;
+    while (heads_loaded + count < HEAD_DEPTH && !head_blocks[heads_loaded + count][32]) begin
+      sum += int'(head_blocks[heads_loaded + count][31:0]);
+      count++;
+    end
+    if (count != int'(meta[5][31:0]) || sum != int'(meta[4][31:0])) begin
+      fail($sformatf("%s.heads.hex has %0d heads of %0d blocks, its meta file says %0d of %0d", name, count, sum, meta[5][31:0], meta[4][31:0]));
+      return;
+    end
+
+    u_north.load(name, int'(meta[0][31:0]), first_pair, pair_count);
+    u_west.load(name, int'(meta[1][31:0]), first_word);
+    u_east.load(name, int'(meta[2][31:0]), first_out);
+    if (total_errors() > 0) begin
+      return;
+    end
+    if (pair_count != sum) begin
+      fail($sformatf("%s.kv.hex frames %0d key and value pairs, its meta file says %0d blocks", name, pair_count, sum));
+      return;
+    end
+    if (int'(meta[1][31:0]) != LOAD_WORDS * count || int'(meta[2][31:0]) != HEAD_BEATS * count) begin
+      fail($sformatf("%s: %0d query words and %0d output beats do not fit %0d heads", name, meta[1][31:0], meta[2][31:0], count));
+      return;
+    end
+
+    // check heads against key descriptors and query loads
+    pair = first_pair;
+    for (int head = 0; head < count; head++) begin
+      head_first_pair[heads_loaded + head] = pair;
+      for (int block = 0; block < int'(head_blocks[heads_loaded + head][31:0]); block++) begin
+        if (u_north.pair_first[pair] !== (block == 0) || u_north.pair_last[pair] !== (block == int'(head_blocks[heads_loaded + head][31:0]) - 1)) begin
+          fail($sformatf("%s: first and last flags of block %0d of head %0d disagree with %s.heads.hex", name, block, head, name));
+          return;
+        end
+        pair++;
+      end
+      descriptor = u_west.words[first_word + LOAD_WORDS * head][31:0];
+      if (descriptor[2:0] !== u_north.pair_slot[head_first_pair[heads_loaded + head]]) begin
+        fail($sformatf("%s: head %0d loads slot %0d but its key blocks name slot %0d", name, head, descriptor[2:0], u_north.pair_slot[head_first_pair[heads_loaded + head]]));
+        return;
+      end
+    end
+
+    case_name[id] = name;
+    case_status[id] = int'(meta[3][31:0]);
+    case_blocks[id] = sum;
+    case_heads[id] = count;
+    case_first_head[id] = heads_loaded;
+    case_first_word[id] = first_word;
+    case_first_out[id] = first_out;
+    heads_loaded += count;
+    cases_loaded++;
+    note($sformatf("case %s: %0d heads, %0d blocks, %0d north beats, status %h", name, count, sum, meta[0][31:0], meta[3][3:0]));
+  endtask
+
+  task automatic plan_clear();
+    plan_heads = 0;
+    plan_beats_total = 0;
+    north_taken = 0;
+    west_taken = 0;
+    for (int i = 0; i < 8; i++) begin
+      slot_user[i] = -1;
+    end
+  endtask
+
+  // Append heads first .. first + count - 1 of a case to the plan
+  task automatic plan_add(input int id, input int first, input int count, input int ready_mode);
+    int head;
+    int first_pair;
+    int last_pair;
+    int first_beat;
+
+    for (int i = first; i < first + count; i++) begin
+      head = case_first_head[id] + i;
+      first_pair = head_first_pair[head];
+      last_pair = first_pair + int'(head_blocks[head][31:0]) - 1;
+      first_beat = u_north.pair_first_beat[first_pair];
+      u_north.plan_first_beat[plan_heads] = first_beat;
+      u_north.plan_end_beat[plan_heads] = u_north.pair_end_beat[last_pair];
+      u_west.plan_first_word[plan_heads] = case_first_word[id] + LOAD_WORDS * i;
+      u_east.plan_first_beat[plan_heads] = case_first_out[id] + HEAD_BEATS * i;
+      u_east.plan_blocks[plan_heads] = int'(head_blocks[head][31:0]);
+      u_east.plan_ready_mode[plan_heads] = ready_mode;
+      plan_case[plan_heads] = id;
+      plan_stream_start[plan_heads] = plan_beats_total;
+      plan_keys_done[plan_heads] = plan_beats_total + (u_north.pair_key_last_beat[last_pair] - first_beat) + 1;
+      load_previous[plan_heads] = -1;
+      plan_beats_total += u_north.pair_end_beat[last_pair] - first_beat;
+      plan_heads++;
+    end
+
+    // leave the status open for part of a case with errors
+    if (case_status[id] != 0 && (first != 0 || count != case_heads[id])) begin
+      status_exact = 1'b0;
+    end
+  endtask
+
+  // Send heads first .. end - 1 of the plan and check every output beat
+  task automatic run_plan(input int first, input int end_head);
+    u_north.abort = 1'b0;
+    u_west.abort = 1'b0;
+    fork
+      u_north.play(first, end_head);
+      u_west.play(first, end_head);
+      u_east.expect_heads(first, end_head);
+    join
+  endtask
+
+  // Add finished heads to the counts that a snapshot must show
+  task automatic count_heads(input int first, input int end_head);
+    for (int g = first; g < end_head; g++) begin
+      expect_blocks += u_east.plan_blocks[g];
+      expect_heads++;
+      expect_status |= case_status[plan_case[g]][3:0];
+    end
+  endtask
+
+  task automatic forget_counts();
+    expect_blocks = 0;
+    expect_heads = 0;
+    expect_status = 4'h0;
+    status_exact = 1'b1;
+  endtask
+
+  // Load, plan and run one whole case
+  task automatic run_case(input int id, input int ready_mode);
+    plan_clear();
+    plan_add(id, 0, case_heads[id], ready_mode);
+    note($sformatf("sending case %s", case_name[id]));
+    run_plan(0, plan_heads);
+    count_heads(0, plan_heads);
+  endtask
+
+  // resets and snapshots
+
+  // Hold core_rst_n low across exactly cycles rising edges
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    #(core_period * 0.17);
+    core_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+    #(core_period * 0.17);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Hold ring_rst_n low across exactly cycles ring edges, from now or from
+  // just after the next edge. The task returns so that the next ring byte
+  // queued is the first one that the hop can take.
+  task automatic ring_reset(input int cycles, input logic align);
+    if (align) begin
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge ring_clk);
+    end
+    #1.0;
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+  endtask
+
+  task automatic wait_ring_running();
+    wait (ring_rst_n === 1'b1);
+    repeat (2) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // Wait until the core ports are out of reset
+  task automatic wait_core_running();
+    repeat (RESET_TO_PORTS + 2) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic check_snapshot(input string when);
+    logic [7:0]  status;
+    logic [15:0] blocks;
+    logic [15:0] heads;
+    logic [15:0] stalls;
+
+    u_ring.snapshot(status, blocks, heads, stalls);
+    note($sformatf("snapshot %s: status %h, %0d blocks, %0d heads, %0d stall cycles", when, status, blocks, heads, stalls));
+    if (blocks !== expect_blocks[15:0]) begin
+      fail($sformatf("BLOCKS %s is %0d, expected %0d", when, blocks, expect_blocks[15:0]));
+    end
+    if (heads !== expect_heads[15:0]) begin
+      fail($sformatf("HEADS %s is %0d, expected %0d", when, heads, expect_heads[15:0]));
+    end
+    if (status_exact && status !== {4'h0, expect_status}) begin
+      fail($sformatf("STATUS %s is %h, expected %h", when, status, expect_status));
+    end
+    if (!status_exact && (status & ~{4'h0, expect_status}) !== 8'h00) begin
+      fail($sformatf("STATUS %s is %h, expected bits of %h only", when, status, expect_status));
+    end
+  endtask
+
+  task automatic check_register(input logic [7:0] address, input logic [7:0] expected);
+    logic [7:0] value;
+
+    u_ring.read_register(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int id;
+
+    load_case("workload", id);
+    if (total_errors() > 0) begin
+      return;
+    end
+    u_north.gap_percent = 0;
+    u_west.hold_loads = 1'b1;
+    u_west.gap_percent = 0;
+    u_east.measure = 1'b1;
+    run_case(id, READY_BURSTS);
+    u_east.measure = 1'b0;
+
+    note($sformatf("%0d refused beats, %0d cycles with out_ready low", u_east.refusals, u_east.ready_low_cycles));
+    $display("FIGURE cycles %0d", core_cycle);
+    if (u_east.intervals_measured > 0) begin
+      $display("FIGURE block_cycles_over %0d", u_east.largest_over);
+    end
+    $display("FIGURE blocks_measured %0d", u_east.blocks_measured);
+    if (u_east.intervals_measured == 0) begin
+      fail("no interval between heads could be measured");
+    end else if (u_east.largest_over > 0) begin
+      fail($sformatf("a measured head took %0d cycles more than 128 a block", u_east.largest_over));
+    end
+    if (u_east.blocks_measured < 64) begin
+      fail($sformatf("only %0d blocks measured, at least 64 are needed", u_east.blocks_measured));
+    end
+    check_snapshot("after the workload");
+  endtask
+
+  task automatic test_traffic(input string name, input int north_gaps, input int west_gaps, input int ready_percent);
+    int id;
+
+    load_case(name, id);
+    if (total_errors() > 0) begin
+      return;
+    end
+    u_north.gap_percent = north_gaps;
+    u_north.gap_longest = 6;
+    u_west.hold_loads = (west_gaps == 0);
+    u_west.gap_percent = west_gaps;
+    u_west.gap_longest = 5;
+    u_east.ready_percent = ready_percent;
+    run_case(id, READY_RANDOM);
+    check_snapshot($sformatf("after case %s", name));
+  endtask
+
+  task automatic test_stall();
+    int id;
+    int passes;
+    int needed;
+    logic [7:0]  status;
+    logic [15:0] blocks;
+    logic [15:0] heads;
+    logic [15:0] stalls;
+
+    load_case("heads", id);
+    if (total_errors() > 0) begin
+      return;
+    end
+
+    // set ready patterns by head
+    needed = 8 + 4 + u_east.sweep_heads;
+    passes = (needed + case_heads[id] - 1) / case_heads[id];
+    if (passes < 2) begin
+      passes = 2;
+    end
+    plan_clear();
+    for (int pass = 0; pass < passes; pass++) begin
+      plan_add(id, 0, case_heads[id], READY_SWEEP);
+    end
+    for (int g = 0; g < 8 && g < plan_heads; g++) begin
+      u_east.plan_ready_mode[g] = READY_PATTERN;
+    end
+    for (int g = 8; g < 12 && g < plan_heads; g++) begin
+      u_east.plan_ready_mode[g] = READY_LONG_LOW;
+    end
+    note($sformatf("%0d passes of case heads: ready 1,1,0,1, long drops, then drops at every offset of a head's output", passes));
+    run_plan(0, plan_heads);
+    count_heads(0, plan_heads);
+
+    note($sformatf("%0d refused beats, %0d cycles with out_ready low, drops from 0 to %0d cycles into a head's output",
+                   u_east.refusals, u_east.ready_low_cycles, u_east.sweep_offset - 1 + 2 * u_east.sweep_heads));
+    if (u_east.sweep_offset < u_east.sweep_heads) begin
+      fail($sformatf("the sweep covered only %0d of %0d heads", u_east.sweep_offset, u_east.sweep_heads));
+    end
+    check_snapshot("after the stall patterns");
+    u_ring.read_counters(status, blocks, heads, stalls);
+    if (stalls == 16'd0) begin
+      fail("STALLS is 0, the global stall never rose");
+    end
+  endtask
+
+  task automatic test_zero();
+    int id;
+    longint taken_before;
+    longint taken_during;
+
+    load_case("zero", id);
+    if (total_errors() > 0) begin
+      return;
+    end
+    u_east.ready_percent = 80;
+    u_east.hold_low = 1'b1;
+    plan_clear();
+    plan_add(id, 0, case_heads[id], READY_RANDOM);
+    note("sending case zero with out_ready held low");
+    fork
+      run_plan(0, plan_heads);
+      begin
+        wait (out_valid === 1'b1);
+        taken_before = north_taken;
+        repeat (4000) begin
+          @(posedge core_clk);
+        end
+        taken_during = north_taken - taken_before;
+        note($sformatf("out_ready released after 4000 cycles, %0d of %0d north beats taken meanwhile", taken_during, plan_beats_total));
+        u_east.hold_low = 1'b0;
+        if (north_taken >= plan_beats_total) begin
+          fail("kv_ready never fell while the east port was blocked");
+        end
+      end
+    join
+    count_heads(0, plan_heads);
+    check_snapshot("after case zero");
+  endtask
+
+  task automatic test_query();
+    int id;
+    int heads;
+
+    load_case("heads", id);
+    if (total_errors() > 0) begin
+      return;
+    end
+    heads = case_heads[id];
+    u_east.ready_percent = 90;
+    plan_clear();
+    plan_add(id, 0, heads, READY_RANDOM);
+    plan_add(id, 0, heads, READY_RANDOM);
+    u_west.hold_loads = 1'b1;
+    u_west.gate_limit = 1;
+    note("first pass: each query load released while the previous head streams");
+    fork
+      run_plan(0, plan_heads);
+      begin
+        for (int g = 1; g < heads; g++) begin
+          wait (north_taken > plan_stream_start[g - 1]);
+          repeat (20 + $urandom % 180) begin
+            @(posedge core_clk);
+          end
+          u_west.gate_limit = g + 1;
+        end
+        note("second pass: query loads sent ahead into slots still in use");
+        u_west.gate_limit = PLAN_DEPTH;
+      end
+    join
+    count_heads(0, plan_heads);
+    note($sformatf("%0d query loads met a slot still in use", busy_slot_loads));
+    if (busy_slot_loads == 0) begin
+      fail("no query load met a slot still in use");
+    end
+    check_snapshot("after the query loads");
+  endtask
+
+  task automatic test_reset_core();
+    int   id_a;
+    int   id_b;
+    int   interrupt_after;
+    int   length;
+    logic late_start;
+    logic [7:0] scratch_value;
+
+    load_case("reset_a", id_a);
+    load_case("reset_b", id_b);
+    if (total_errors() > 0) begin
+      return;
+    end
+    u_north.gap_percent = 10;
+    u_north.gap_longest = 4;
+    u_west.hold_loads = 1'b0;
+    u_west.gap_percent = 10;
+    u_west.gap_longest = 4;
+    u_east.ready_percent = 85;
+
+    for (int round = 0; round < 4; round++) begin
+      scratch_value = 8'h30 + round[7:0];
+      u_ring.write_register(ADDRESS_SCRATCH, scratch_value);
+
+      // send reset_a and cut it short
+      plan_clear();
+      plan_add(id_a, 0, case_heads[id_a], READY_RANDOM);
+      interrupt_after = int'(plan_beats_total * (5 + $urandom % 91) / 100);
+      length = (round == 0) ? CORE_RESET_MINIMUM : CORE_RESET_MINIMUM + $urandom % 24;
+      late_start = round[0];
+      note($sformatf("round %0d: case reset_a, core reset of %0d cycles after %0d north beats", round, length, interrupt_after));
+      fork
+        run_plan(0, plan_heads);
+        begin
+          wait (north_taken >= interrupt_after);
+          repeat ($urandom % 300) begin
+            @(posedge core_clk);
+          end
+          #(core_period * (0.1 + 0.8 * ($urandom % 100) / 100.0));
+          core_rst_n = 1'b0;
+          u_north.stop();
+          u_west.stop();
+          note($sformatf("core_rst_n low after %0d of %0d heads of reset_a", u_east.head_next, plan_heads));
+          repeat (RESET_TO_PORTS) begin
+            @(posedge core_clk);
+          end
+          #(core_period * 0.17);
+          u_east.stop();
+        end
+      join
+      forget_counts();
+
+      // send reset_b with the ring in use
+      plan_clear();
+      plan_add(id_b, 0, case_heads[id_b], READY_RANDOM);
+      fork
+        begin
+          repeat (length - RESET_TO_PORTS) begin
+            @(posedge core_clk);
+          end
+          #(core_period * 0.17);
+          core_rst_n = 1'b1;
+        end
+        begin
+          if (late_start) begin
+            wait (core_rst_n === 1'b1);
+          end
+          run_plan(0, plan_heads);
+        end
+        begin
+          check_register(ADDRESS_SCRATCH, scratch_value);
+          check_register(ADDRESS_CONTROL, 8'h01);
+        end
+      join
+      count_heads(0, plan_heads);
+      check_snapshot($sformatf("after round %0d", round));
+      check_register(ADDRESS_SCRATCH, scratch_value);
+    end
+  endtask
+
+  // Random ring packets, checked byte for byte by the reference hop
+  task automatic ring_traffic(input int packets);
+    logic [7:0] value;
+    int kind;
+
+    for (int i = 0; i < packets; i++) begin
+      kind = $urandom % 8;
+      case (kind)
+        0: u_ring.write_register(ADDRESS_SCRATCH, 8'($urandom));
+        1: u_ring.read_register(ADDRESS_SCRATCH, value);
+        2: u_ring.read_register(ADDRESS_ID, value);
+        3: u_ring.write_register(ADDRESS_CONTROL, {6'($urandom), 2'b01});
+        4: u_ring.read_register(8'($urandom % 16), value);
+        default: begin
+          u_ring.acquire();
+          @(negedge ring_clk);
+          u_ring.push_packet({2'($urandom), 6'(1 + $urandom % 63)}, 8'($urandom), 8'($urandom));
+          if (kind == 7) begin
+            u_ring.push_packet({2'b11, 6'($urandom)}, 8'($urandom), 8'($urandom));
+          end
+          u_ring.drain();
+          u_ring.busy = 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_ring();
+    int   id;
+    int   length;
+    logic done;
+
+    load_case("heads", id);
+    if (total_errors() > 0) begin
+      return;
+    end
+    u_north.gap_percent = 5;
+    u_north.gap_longest = 3;
+    u_east.ready_percent = 90;
+    plan_clear();
+    plan_add(id, 0, case_heads[id], READY_RANDOM);
+    note("sending case heads while the ring is reset twice");
+    done = 1'b0;
+    fork
+      begin
+        run_plan(0, plan_heads);
+        done = 1'b1;
+      end
+      begin
+        u_ring.write_register(ADDRESS_SCRATCH, 8'hC3);
+        u_ring.write_register(ADDRESS_SNAPSHOT, 8'h01);
+        while (u_east.heads_received < case_heads[id] / 3) begin
+          ring_traffic(1);
+        end
+
+        // reset mid-packet, then access at once
+        u_ring.acquire();
+        @(negedge ring_clk);
+        u_ring.push_packet({2'b10, 6'd0}, ADDRESS_SCRATCH, 8'h00);
+        u_ring.busy = 1'b0;
+        repeat ($urandom % 3) begin
+          @(posedge ring_clk);
+        end
+        note("ring_rst_n low for 4 ring cycles, in the middle of a packet");
+        ring_reset(RING_RESET_MINIMUM, 1'b1);
+        check_register(ADDRESS_SCRATCH, 8'h00);
+        check_register(ADDRESS_CONTROL, 8'h01);
+        check_register(ADDRESS_SNAPSHOT, 8'h00);
+        check_register(ADDRESS_STATUS, 8'h00);
+        check_register(8'h04, 8'h00);
+        check_register(8'h06, 8'h00);
+        check_register(8'h08, 8'h00);
+        check_register(ADDRESS_ID, 8'h5A);
+        while (u_east.heads_received < 2 * case_heads[id] / 3) begin
+          ring_traffic(1);
+        end
+
+        // The bytes that arrive while the synchronized reset is still high
+        // are dropped, so a packet sent as the pin rises loses its first two.
+        note("ring_rst_n low again, with a packet sent as it rises");
+        length = RING_RESET_MINIMUM + $urandom % 4;
+        fork
+          ring_reset(length, 1'b1);
+          begin
+            wait (ring_rst_n === 1'b0);
+            repeat (length - 1) begin
+              @(posedge ring_clk);
+            end
+            @(negedge ring_clk);
+            u_ring.push_packet({2'b10, 6'd0}, ADDRESS_ID, 8'h00);
+          end
+        join
+        u_ring.drain();
+        check_register(ADDRESS_SCRATCH, 8'h00);
+        while (!done) begin
+          ring_traffic(1);
+        end
+      end
+    join
+    count_heads(0, plan_heads);
+    check_snapshot("after the ring resets");
+  endtask
+
+  // Run one head of a case
+  task automatic short_case(input int id, input int head);
+    plan_clear();
+    plan_add(id, head, 1, READY_ALWAYS);
+    run_plan(0, 1);
+    count_heads(0, 1);
+  endtask
+
+  // Queue a SNAPSHOT write and return at the ring edge that samples its data
+  task automatic request_snapshot();
+    u_ring.acquire();
+    @(negedge ring_clk);
+    u_ring.push_packet({2'b01, 6'd0}, ADDRESS_SNAPSHOT, 8'h01);
+    u_ring.busy = 1'b0;
+    repeat (3) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  // After a reset across a snapshot, the pending one ends with old or new counts
+  task automatic settle_snapshot(input int old_blocks, input int old_heads, input int new_blocks, input int new_heads);
+    logic        done;
+    logic [7:0]  status;
+    logic [15:0] blocks;
+    logic [15:0] heads;
+    logic [15:0] stalls;
+
+    u_ring.wait_snapshot(done);
+    u_ring.read_counters(status, blocks, heads, stalls);
+    if (!((blocks == old_blocks[15:0] && heads == old_heads[15:0]) || (blocks == new_blocks[15:0] && heads == new_heads[15:0]))) begin
+      fail($sformatf("snapshot across the reset shows %0d blocks and %0d heads, neither %0d/%0d nor %0d/%0d",
+                     blocks, heads, old_blocks, old_heads, new_blocks, new_heads));
+    end
+  endtask
+
+  task automatic test_reset_min();
+    int   id_a;
+    int   id_b;
+    int   head;
+    int   old_blocks;
+    int   old_heads;
+    int   low_blocks;
+    int   low_heads;
+    int   last_blocks;
+    logic sweep_done;
+    logic done;
+    logic [7:0]  status;
+    logic [15:0] blocks;
+    logic [15:0] heads;
+    logic [15:0] stalls;
+
+    load_case("reset_a", id_a);
+    load_case("reset_b", id_b);
+    if (total_errors() > 0) begin
+      return;
+    end
+    head = 0;
+    for (int h = case_heads[id_a] - 1; h >= 0; h--) begin
+      if (head_blocks[case_first_head[id_a] + h][31:0] <= head_blocks[case_first_head[id_a] + head][31:0]) begin
+        head = h;
+      end
+    end
+
+    note("both resets at their minimum length from time zero");
+    check_register(ADDRESS_ID, 8'h5A);
+    check_register(ADDRESS_CONTROL, 8'h01);
+    check_register(ADDRESS_SNAPSHOT, 8'h00);
+    check_snapshot("after the first resets");
+    run_case(id_a, READY_ALWAYS);
+    check_snapshot("after case reset_a");
+
+    note("core reset alone at 8 cycles");
+    core_reset(CORE_RESET_MINIMUM);
+    forget_counts();
+    wait_core_running();
+    check_snapshot("after the core reset");
+    short_case(id_a, head);
+
+    note("ring reset alone at 4 cycles");
+    ring_reset(RING_RESET_MINIMUM, 1'b1);
+    check_register(ADDRESS_SNAPSHOT, 8'h00);
+    check_snapshot("after the ring reset");
+    short_case(id_a, head);
+
+    note("both resets together at their minimum length");
+    fork
+      core_reset(CORE_RESET_MINIMUM);
+      ring_reset(RING_RESET_MINIMUM, 1'b1);
+    join
+    forget_counts();
+    wait_core_running();
+    check_snapshot("after both resets");
+    short_case(id_a, head);
+
+    // The pending snapshot is read while the next short case runs, because
+    // its counts were copied before that case can finish a block.
+    note($sformatf("core reset at each of %0d core cycles after a snapshot request", SWEEP_OFFSETS));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      old_blocks = expect_blocks;
+      old_heads = expect_heads;
+      request_snapshot();
+      repeat (offset) begin
+        @(posedge core_clk);
+      end
+      core_reset(CORE_RESET_MINIMUM);
+      forget_counts();
+      wait_core_running();
+      fork
+        settle_snapshot(old_blocks, old_heads, 0, 0);
+        short_case(id_a, head);
+      join
+      if (offset % 8 == 7) begin
+        note($sformatf("core reset sweep at offset %0d", offset));
+      end
+    end
+    check_snapshot("after the core reset sweep");
+
+    // The data path keeps running through the ring resets, so each snapshot
+    // lies between the cases finished before it and those started.
+    note($sformatf("ring reset at each of %0d core cycles after a snapshot request, with traffic", SWEEP_OFFSETS));
+    sweep_done = 1'b0;
+    last_blocks = expect_blocks;
+    fork
+      begin
+        while (!sweep_done) begin
+          run_case(id_b, READY_RANDOM);
+          if (!sweep_done) begin
+            run_case(id_a, READY_RANDOM);
+          end
+        end
+      end
+      begin
+        for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+          request_snapshot();
+          repeat (offset) begin
+            @(posedge core_clk);
+          end
+          #(core_period * 0.17);
+          ring_reset(RING_RESET_MINIMUM, 1'b0);
+          check_register(ADDRESS_SNAPSHOT, 8'h00);
+          low_blocks = expect_blocks;
+          low_heads = expect_heads;
+          u_ring.write_register(ADDRESS_SNAPSHOT, 8'h01);
+          u_ring.wait_snapshot(done);
+          u_ring.read_counters(status, blocks, heads, stalls);
+          if (blocks < low_blocks || blocks > low_blocks + case_blocks[id_a] + case_blocks[id_b] || blocks < last_blocks ||
+              heads < low_heads || heads > low_heads + case_heads[id_a] + case_heads[id_b]) begin
+            fail($sformatf("snapshot after the ring reset at offset %0d shows %0d blocks and %0d heads, %0d blocks and %0d heads were finished",
+                           offset, blocks, heads, low_blocks, low_heads));
+          end
+          last_blocks = blocks;
+          if (offset % 8 == 7) begin
+            note($sformatf("ring reset sweep at offset %0d", offset));
+          end
+        end
+        sweep_done = 1'b1;
+      end
+    join
+    check_snapshot("after the ring reset sweep");
+  endtask
+
+  task automatic test_ring();
+    int id_arith;
+    int id_small;
+    logic [7:0]  value;
+    logic [7:0]  status;
+    logic [15:0] blocks;
+    logic [15:0] heads;
+    logic [15:0] stalls;
+    logic        done;
+
+    note("registers at their reset values");
+    check_register(ADDRESS_ID, 8'h5A);
+    check_register(ADDRESS_CONTROL, 8'h01);
+    check_register(ADDRESS_SNAPSHOT, 8'h00);
+    for (int address = 3; address < 10; address++) begin
+      check_register(8'(address), 8'h00);
+    end
+    check_register(ADDRESS_SCRATCH, 8'h00);
+    check_register(8'h0B, 8'h00);
+    check_register(8'h80, 8'h00);
+    check_register(8'hFF, 8'h00);
+
+    note("writes, read-only registers and unused addresses");
+    u_ring.write_register(ADDRESS_SCRATCH, 8'hA5);
+    check_register(ADDRESS_SCRATCH, 8'hA5);
+    u_ring.write_register(ADDRESS_CONTROL, 8'hFD);
+    check_register(ADDRESS_CONTROL, 8'h01);
+    u_ring.write_register(ADDRESS_ID, 8'h00);
+    check_register(ADDRESS_ID, 8'h5A);
+    u_ring.write_register(ADDRESS_STATUS, 8'hFF);
+    check_register(ADDRESS_STATUS, 8'h00);
+    u_ring.write_register(8'h04, 8'h12);
+    check_register(8'h04, 8'h00);
+    u_ring.write_register(8'h0B, 8'h77);
+    check_register(8'h0B, 8'h00);
+
+    note("hop counts, replies and passes");
+    u_ring.acquire();
+    @(negedge ring_clk);
+    u_ring.push_packet({2'b01, 6'd5}, ADDRESS_SCRATCH, 8'h3C);
+    u_ring.push_packet({2'b10, 6'd1}, ADDRESS_ID, 8'h99);
+    u_ring.push_packet({2'b01, 6'd63}, ADDRESS_CONTROL, 8'h00);
+    u_ring.push_packet({2'b11, 6'd0}, ADDRESS_SCRATCH, 8'h11);
+    u_ring.push_packet({2'b11, 6'd9}, ADDRESS_CONTROL, 8'h00);
+    u_ring.push_packet({2'b00, 6'd0}, ADDRESS_SCRATCH, 8'h22);
+    u_ring.push_packet({2'b00, 6'd33}, 8'hFF, 8'hFF);
+    u_ring.drain();
+    u_ring.busy = 1'b0;
+    check_register(ADDRESS_SCRATCH, 8'hA5);
+    check_register(ADDRESS_CONTROL, 8'h01);
+
+    note("back-to-back packets and runs that are not whole packets");
+    u_ring.acquire();
+    @(negedge ring_clk);
+    u_ring.push_packet({2'b01, 6'd0}, ADDRESS_SCRATCH, 8'h3C);
+    u_ring.push_packet({2'b10, 6'd0}, ADDRESS_SCRATCH, 8'h00);
+    u_ring.push_packet({2'b10, 6'd0}, ADDRESS_ID, 8'h00);
+    u_ring.drain();
+    u_ring.push({2'b10, 6'd0});
+    u_ring.drain();
+    u_ring.push({2'b01, 6'd0});
+    u_ring.push(ADDRESS_SCRATCH);
+    u_ring.drain();
+    u_ring.push_packet({2'b10, 6'd0}, ADDRESS_SCRATCH, 8'h00);
+    u_ring.push({2'b01, 6'd0});
+    u_ring.drain();
+    u_ring.push_packet({2'b01, 6'd0}, ADDRESS_SCRATCH, 8'h5F);
+    u_ring.push({2'b01, 6'd0});
+    u_ring.push(ADDRESS_SCRATCH);
+    u_ring.drain();
+    u_ring.busy = 1'b0;
+    check_register(ADDRESS_SCRATCH, 8'h5F);
+    ring_traffic(40);
+
+    load_case("arith", id_arith);
+    load_case("reset_a", id_small);
+    if (total_errors() > 0) begin
+      return;
+    end
+
+    // switch the engine off mid-case
+    plan_clear();
+    plan_add(id_arith, 0, case_heads[id_arith], READY_ALWAYS);
+    note("case arith, with CONTROL bit 0 cleared for 1500 cycles");
+    fork
+      run_plan(0, plan_heads);
+      begin
+        wait (north_taken > 200);
+        u_ring.write_register(ADDRESS_CONTROL, 8'h00);
+        repeat (8) begin
+          @(posedge core_clk);
+        end
+        engine_off = 1'b1;
+        repeat (1500) begin
+          @(posedge core_clk);
+        end
+        if (!kv_valid) begin
+          fail("the north stream was not offered while the engine was off");
+        end
+        engine_off = 1'b0;
+        u_ring.write_register(ADDRESS_CONTROL, 8'h01);
+      end
+    join
+    count_heads(0, plan_heads);
+    check_snapshot("after case arith");
+    u_ring.read_counters(status, blocks, heads, stalls);
+    if (stalls !== 16'd0) begin
+      fail($sformatf("STALLS is %0d with out_ready always high", stalls));
+    end
+
+    note("status clear");
+    if (expect_status == 4'h0) begin
+      fail("case arith sets no status bit, so status clear cannot be tested");
+    end
+    u_ring.write_register(ADDRESS_CONTROL, 8'h03);
+    check_register(ADDRESS_CONTROL, 8'h03);
+    repeat (20) begin
+      @(posedge core_clk);
+    end
+    expect_status = 4'h0;
+    check_snapshot("with status clear set");
+    u_ring.write_register(ADDRESS_CONTROL, 8'h01);
+    repeat (20) begin
+      @(posedge core_clk);
+    end
+    check_snapshot("after status clear");
+
+    note("case reset_a with out_ready low for 400 cycles");
+    u_east.hold_low = 1'b1;
+    plan_clear();
+    plan_add(id_small, 0, case_heads[id_small], READY_ALWAYS);
+    fork
+      run_plan(0, plan_heads);
+      begin
+        wait (out_valid === 1'b1);
+        repeat (400) begin
+          @(posedge core_clk);
+        end
+        u_east.hold_low = 1'b0;
+      end
+    join
+    count_heads(0, plan_heads);
+    check_snapshot("after case reset_a");
+    u_ring.read_counters(status, blocks, heads, stalls);
+    if (stalls == 16'd0 || stalls > 16'd416) begin
+      fail($sformatf("STALLS is %0d after 400 cycles with out_ready low", stalls));
+    end
+
+    note("a second SNAPSHOT write while one is pending");
+    u_ring.acquire();
+    @(negedge ring_clk);
+    u_ring.push_packet({2'b01, 6'd0}, ADDRESS_SNAPSHOT, 8'h01);
+    u_ring.push_packet({2'b01, 6'd0}, ADDRESS_SNAPSHOT, 8'h01);
+    u_ring.drain();
+    u_ring.busy = 1'b0;
+    u_ring.wait_snapshot(done);
+    for (int i = 0; i < 3; i++) begin
+      u_ring.read_register(ADDRESS_SNAPSHOT, value);
+      if (value !== 8'h00) begin
+        fail($sformatf("SNAPSHOT reads %h after the snapshot ended", value));
+      end
+    end
+  endtask
+
+  // main
+
+  initial begin : main
+    int seed_copy;
+    int core_reset_cycles;
+    int ring_reset_cycles;
+
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.176;
+    end
+    // Icarus writes the seed argument back, so seed from a copy
+    seed_copy = seed;
+    void'($urandom(seed_copy));
+
+    // Start the ring clock at an odd picosecond so its edges never meet the core's
+    ring_phase = 0.001 * (1 + 2 * ($urandom % 2000));
+    $display("scutum_attn_tb: test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, core_period, RING_PERIOD);
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          #(RING_PERIOD / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+
+    // release both resets from time zero
+    core_reset_cycles = (test_name == "reset_min") ? CORE_RESET_MINIMUM : 12;
+    ring_reset_cycles = (test_name == "reset_min") ? RING_RESET_MINIMUM : 5;
+    fork
+      begin
+        repeat (core_reset_cycles) begin
+          @(posedge core_clk);
+        end
+        #(core_period * 0.17);
+        core_rst_n = 1'b1;
+        repeat (RESET_TO_PORTS) begin
+          @(posedge core_clk);
+        end
+        first_reset_done = 1'b1;
+      end
+      begin
+        repeat (ring_reset_cycles) begin
+          @(posedge ring_clk);
+        end
+        #1.0;
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    wait (core_rst_n === 1'b1);
+    wait_ring_running();
+
+    // Icarus cannot take a string as a case expression
+    if (test_name == "workload") begin
+      test_workload();
+    end else if (test_name == "heads") begin
+      test_traffic("heads", 25, 30, 70);
+    end else if (test_name == "widths") begin
+      test_traffic("widths", 5, 0, 85);
+    end else if (test_name == "arith") begin
+      test_traffic("arith", 5, 0, 85);
+    end else if (test_name == "stall") begin
+      test_stall();
+    end else if (test_name == "zero") begin
+      test_zero();
+    end else if (test_name == "query") begin
+      test_query();
+    end else if (test_name == "reset_core") begin
+      test_reset_core();
+    end else if (test_name == "reset_ring") begin
+      test_reset_ring();
+    end else if (test_name == "reset_min") begin
+      test_reset_min();
+    end else if (test_name == "ring") begin
+      test_ring();
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+
+    // wait for any stray output
+    repeat (200) begin
+      @(posedge core_clk);
+    end
+    u_ring.drain();
+    if (total_errors() > 0) begin
+      $display("BENCH FAIL: %s: %0d checks failed", test_name, total_errors());
+    end else begin
+      note($sformatf("%0d core cycles, %0d north beats, %0d output beats, %0d ring bytes checked",
+                     core_cycle, north_taken, u_east.beats_received, u_ring.bytes_checked));
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
