@@ -59,18 +59,19 @@ module output_stage (
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
       queue_valid <= 2'b00;
+      queue_half <= 2'b00;
       drain_pending <= 2'b00;
     end else begin
       queue_write_pointer <= queue_write_pointer ^ head_done;
       queue_read_pointer <= queue_read_pointer ^ start;
       queue_valid <= queue_valid_next;
+      queue_half <= queue_half_next;
       drain_pending[0] <= |(queue_valid_next & ~queue_half_next);
       drain_pending[1] <= |(queue_valid_next & queue_half_next);
     end
   end
 
   always_ff @(posedge clk) begin
-    queue_half <= queue_half_next;
     if (head_done) begin
       queue_sum[queue_write_pointer] <= head_sum;
     end

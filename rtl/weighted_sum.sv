@@ -71,6 +71,7 @@ module weighted_sum (
   logic       prob_fresh;
   logic       prob_fresh_pointer;
 
+  // Offer ready only while the stall is low, because the entries are a stalled stage
   assign prob_ready = prob_ready_register && !stall;
   assign accept = prob_valid && prob_ready;
   assign release_entry = !stall && stage_valid[LAST] && (stage_channel[LAST] == 7'd127);
@@ -135,6 +136,7 @@ module weighted_sum (
 
     always_ff @(posedge entry_clk) begin
       stored_probs <= probs;
+      // A first block rescales the -0 accumulator operand by +0, which gives -0
       stored_alpha <= prob_first ? 32'd0 : prob_alpha;
       stored_sum <= prob_sum;
       stored_first <= prob_first;
@@ -297,7 +299,10 @@ module weighted_sum (
     .word      (value_word)
   );
 
-  // Accumulator SRAM, drain reads in phase 1
+  // Accumulator SRAM, drain reads in phase 1. Word k is read while stage 1
+  // holds channel 2k or 2k+1 in phase 0. A block has no bubble between its
+  // channels, so exactly one of the two cycles is in phase 0, and the word is
+  // in the buffer before stage 4 takes it.
   logic        accumulator_read;
   logic        accumulator_write;
   logic [31:0] accumulator_result;
@@ -482,14 +487,17 @@ module weighted_sum (
   always_ff @(posedge clk) begin
     if (reset) begin
       head_done <= 1'b0;
+      head_half <= 1'b0;
     end else begin
       head_done <= release_entry && stage_last[LAST];
+      if (release_entry && stage_last[LAST]) begin
+        head_half <= stage_half[LAST];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (release_entry && stage_last[LAST]) begin
-      head_half <= stage_half[LAST];
       head_sum <= entry_sum[stage_tag[LAST]];
     end
   end

@@ -67,7 +67,8 @@ module fp32_add (
     stage1_small <= aligned;
   end
 
-  // Form the sum and the sum plus each rounding increment (4, 8 and 16)
+  // Form the sum and the sum plus each rounding increment (4, 8 and 16), so
+  // that stage 3 rounds by selection and has no adder.
   logic [28:0] big_extended;
   logic [28:0] small_extended;
   logic [28:0] sums [4];

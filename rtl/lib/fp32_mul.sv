@@ -96,7 +96,8 @@ module fp32_mul (
     end
   end
 
-  // Upper product bits and their two rounding increments, from carry-save form
+  // Add the upper rows with each possible carry from the low rows and each
+  // rounding increment, so that stage 3 rounds by selection and has no adder.
   logic [23:0] low_sum;
   logic [25:0] upper [4];
   logic [25:0] upper_sum;
