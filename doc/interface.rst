@@ -276,7 +276,7 @@ with gaps between them, but not inside them.
      - data
 
 Every byte is forwarded to ``ring_out`` two ``ring_clk`` cycles after it
-arrives, with ``ring_out_valid`` following ``ring_in_valid``. A write or read
+arrives (a byte sampled at edge n leaves the output register at edge n+2), with ``ring_out_valid`` following ``ring_in_valid``. A write or read
 whose hop count is not zero leaves with the hop count less one. A write or
 read whose hop count is zero is served here and leaves as a reply. A write
 updates the register and leaves with its data unchanged, and a read leaves

@@ -500,7 +500,7 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
    * - ``element_take``
      - in
      - the key unpacker issues the channel of this element (combinational)
-   * - ``release``, ``release_slot[2:0]`` (from ``score_array``)
+   * - ``release_valid``, ``release_slot[2:0]`` (from ``score_array``)
      - in
      - the head on this slot has finished its last block (pulse)
 
