@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/6_place.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
@@ -41,3 +41,19 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flip-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.control", "u_config_ring.snapshot_request"]
+reason = "ring CONTROL bits and the snapshot request toggle, each into a two-flip-flop synchronizer in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.acknowledge"]
+reason = "the snapshot acknowledge toggle, into a two-flip-flop synchronizer in the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.holding_*"]
+gated_by = ["u_config_ring.u_acknowledge_sync.stage2"]
+reason = "the holding register changes only with the acknowledge toggle, and the ring copies it after the acknowledge has passed its synchronizer"

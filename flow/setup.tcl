@@ -1,0 +1,90 @@
+# Session setup
+source [file dirname [info script]]/platform.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(NUM_CORES)
+
+# Read the technology, cells and macros
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# Read the timing views
+# The cell libraries go first, so the constraints are in ps and fF.
+set timing_corners [split $::env(CORNERS)]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  foreach vt $vt_flavours {
+    foreach lib [cell_libs $vt $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Read constraints and stop on any name that matches nothing
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^.*(WARNING|ERROR) STA.*$} $log line]} {
+    error "constraints $sdc: $line"
+  }
+}
+
+# Stop on unconstrained endpoints and unclocked registers
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [string trim [utl::teeStringEnd]]
+  if {$log ne ""} {
+    error "check_setup is not clean"
+  }
+}
+
+# Report WNS and TNS by path group and the worst path of each
+# Paths are grouped by class: ports, SRAM reads and writes, the crossings
+# and resets (the path delay group) and register to register by clock.
+proc report_timing_summary {file} {
+  set macros [get_cells -filter "ref_name =~ fake*"]
+  group_path -name input -from [all_inputs]
+  group_path -name output -to [all_outputs]
+  group_path -name sram_read -from $macros
+  group_path -name sram_write -to $macros
+  set report [open $file w]
+  puts $report [format "%-14s %10s %10s %8s %9s" group worst_ps tns_ps failing endpoints]
+  foreach group [sta::path_group_names] {
+    set paths [find_timing_paths -path_group [list $group] -group_path_count 100000 -endpoint_path_count 1]
+    set worst inf
+    set total 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {[llength $paths] == 0} {
+      continue
+    }
+    puts $report [format "%-14s %10.1f %10.1f %8d %9d" [string map {" " _} $group] $worst $total $failing [llength $paths]]
+  }
+  puts $report ""
+  close $report
+  foreach group [sta::path_group_names] {
+    if {[llength [find_timing_paths -path_group [list $group]]] == 0} {
+      continue
+    }
+    utl::redirectFileAppendBegin $file
+    report_checks -path_group [list $group] -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    utl::redirectFileEnd
+  }
+}

@@ -1,0 +1,66 @@
+# SCUTUM-ATTN
+
+SCUTUM-ATTN is a compressed KV-cache decode attention engine, one of 64 on an
+inference die. It takes one query head of 128 INT8 elements, streams that
+head's compressed key and value blocks of 16 tokens past it with an online
+softmax, and returns the head's 128 attention outputs in BF16. The block is
+implemented flat on ASAP7 for 1,176 ps (850 MHz) at SS, with 16 lanes and
+eight SRAM macros.
+
+![Placed block](runs/place.png)
+
+The picture is the placed block of run place-4 (detailed placement, before the
+clock tree), from the commit named in the table below.
+
+## Status
+
+The RTL, its testbench, the reference model, the constraints and the flow
+through detailed placement are in place. The clock tree, scan stitching,
+routing, GDS and a whole sign-off run are not done yet, so the block is not
+signed off. The RTL is not frozen.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| clock | 1,176 ps at SS | +120.7 ps worst slack, 0 TNS, after detailed placement, ideal clocks, 5% OCV, 35 ps uncertainty | place-4 |
+| throughput | every block 128 cycles when neither side stalls | `block_cycles_over` 0 over 108 measured blocks | bench `+test=workload` |
+| bit-exact outputs | match the reference model | all 11 bench runs pass | `signoff --only lock,design,bench` |
+| coverage | 90% lines and branches | passed | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors listed below | `signoff --only mutants` |
+| cells | about 50,000 | 89,672 after synthesis | place-4 |
+| outline | 3:2, 54% starting utilization | 225.612 x 150.390 um die, 53.98% | place-4 |
+| SLVT share | at most 32% of cells | see `make check-vt` | place-4 |
+| hold, IR drop, DRC, LVS | | not run | |
+
+Figures come from commit FIGURES_COMMIT. Timing figures rest on the SRAM
+macros' typical-only view, so they are estimates.
+
+## Using the repository
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
+| `make flow` | synthesis, scan flops, floorplan, power grid and placement into `build/flow` |
+| `make checks` | outline, SLVT share and floorplan checks on the built databases |
+| `python3 model/generate_cases.py` | rewrites the test cases in `tests/cases` |
+
+The project needs these installed tools: the `signoff` command (the project's
+sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog, KLayout, and OpenROAD-flow-scripts with its asap7 platform, which the
+flow reads in place. Python 3 with pytest runs the model tests.
+
+## Documents
+
+- `doc/specification.rst`: the design, formats, arithmetic, units, pipeline,
+  flow control, memories, clocks, resets and floorplan
+- `doc/interface.rst`: ports, ring registers and the outcome of every transfer
+- `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/integration.rst`: notes for chip integration
+- `runs/`: the table of flow runs and a record of each run that decided something
+
+## Open items
+
+- Mutant survivors: RTL_SURVIVORS
+- LANES = 8 is not built. The top rejects any value other than 16.
+- The synthesized netlist has 89,672 cells against about 50,000 planned.
+- Clock tree, scan chains, routing, GDS, hand-off views and the whole
+  sign-off run are still to come.
