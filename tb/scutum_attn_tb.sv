@@ -17,6 +17,20 @@ module scutum_attn_tb;
   // flip-flops one edge later, so the ports are checked from the fourth edge.
   localparam int RESET_TO_PORTS = 4;
 
+  // Idle time on the north port that lets the pipeline run dry, and the
+  // beats of the next head taken before its query load is sent
+  localparam int IDLE_RESTART = 700;
+  localparam int RESTARTS = 3;
+  localparam int RESTART_LEAD = 40;
+
+  // Spacing of two one-block heads on the north port, from the first beat of
+  // one to the first beat of the other. The second block's scores are then
+  // complete while the first head drains, well after its output FIFO filled.
+  // Both the spacing and the start of the pair are stepped over four cycles,
+  // because the drain and the query element stream each keep their own phase.
+  localparam int SPACING_FIRST = 300;
+  localparam int SPACING_STEPS = 4;
+
   localparam int WATCHDOG_IDLE = 20000;
   localparam int WATCHDOG_TOTAL = 400000;
   localparam int SWEEP_OFFSETS = 48;
@@ -27,6 +41,7 @@ module scutum_attn_tb;
   localparam int READY_PATTERN = 3;
   localparam int READY_LONG_LOW = 4;
   localparam int READY_SWEEP = 5;
+  localparam int READY_TRICKLE = 6;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
@@ -373,6 +388,7 @@ module scutum_attn_tb;
       first_beat = u_north.pair_first_beat[first_pair];
       u_north.plan_first_beat[plan_heads] = first_beat;
       u_north.plan_end_beat[plan_heads] = u_north.pair_end_beat[last_pair];
+      u_north.plan_idle_before[plan_heads] = 0;
       u_west.plan_first_word[plan_heads] = case_first_word[id] + LOAD_WORDS * i;
       u_east.plan_first_beat[plan_heads] = case_first_out[id] + HEAD_BEATS * i;
       u_east.plan_blocks[plan_heads] = int'(head_blocks[head][31:0]);
@@ -390,6 +406,10 @@ module scutum_attn_tb;
       status_exact = 1'b0;
     end
   endtask
+
+  function automatic logic [2:0] head_slot(input int id, input int head);
+    return u_north.pair_slot[head_first_pair[case_first_head[id] + head]];
+  endfunction
 
   // Send heads first .. end - 1 of the plan and check every output beat
   task automatic run_plan(input int first, input int end_head);
@@ -507,6 +527,7 @@ module scutum_attn_tb;
 
   task automatic test_workload();
     int id;
+    int restart [RESTARTS + 1];
 
     load_case("workload", id);
     if (total_errors() > 0) begin
@@ -515,9 +536,42 @@ module scutum_attn_tb;
     u_north.gap_percent = 0;
     u_west.hold_loads = 1'b1;
     u_west.gap_percent = 0;
+    plan_clear();
+    plan_add(id, 0, case_heads[id], READY_BURSTS);
+
+    // Stop the stream a few times, one cycle longer each time, so that the
+    // blocks after a restart are measured too. The query of a restarting head
+    // is held back until its first beats wait in the buffer, as in a running
+    // stream. Without that lead the value unpacker starts a few cycles late,
+    // because each value block arrives behind its key block. The output of a
+    // restarting head and of the head after it is taken at once.
+    for (int r = 0; r <= RESTARTS; r++) begin
+      restart[r] = r * plan_heads / (RESTARTS + 1);
+      if (r > 0) begin
+        u_north.plan_idle_before[restart[r]] = IDLE_RESTART + r;
+      end
+      u_east.plan_ready_mode[restart[r]] = READY_ALWAYS;
+      u_east.plan_ready_mode[restart[r] + 1] = READY_ALWAYS;
+    end
+    note($sformatf("sending case workload with %0d stops of %0d cycles or more on the north port", RESTARTS, IDLE_RESTART));
     u_east.measure = 1'b1;
-    run_case(id, READY_BURSTS);
+    u_west.gate_limit = 0;
+    fork
+      run_plan(0, plan_heads);
+      begin
+        for (int r = 0; r <= RESTARTS; r++) begin
+          wait (north_taken >= plan_stream_start[restart[r]] + RESTART_LEAD);
+          u_west.gate_limit = (r < RESTARTS) ? restart[r + 1] : PLAN_DEPTH;
+        end
+      end
+    join
+    count_heads(0, plan_heads);
     u_east.measure = 1'b0;
+    for (int r = 0; r <= RESTARTS; r++) begin
+      if (!u_east.measured[restart[r] + 1]) begin
+        fail($sformatf("the interval of head %0d, the second after a start of the stream, was not measured", restart[r] + 1));
+      end
+    end
 
     note($sformatf("%0d refused beats, %0d cycles with out_ready low", u_east.refusals, u_east.ready_low_cycles));
     $display("FIGURE cycles %0d", core_cycle);
@@ -557,6 +611,8 @@ module scutum_attn_tb;
     int id;
     int passes;
     int needed;
+    int first_single;
+    int second_single;
     logic [7:0]  status;
     logic [15:0] blocks;
     logic [15:0] heads;
@@ -597,6 +653,45 @@ module scutum_attn_tb;
     if (stalls == 16'd0) begin
       fail("STALLS is 0, the global stall never rose");
     end
+
+    // pick two one-block heads on different slots
+    first_single = -1;
+    second_single = -1;
+    for (int h = 0; h < case_heads[id] && second_single < 0; h++) begin
+      if (head_blocks[case_first_head[id] + h][31:0] == 1) begin
+        if (first_single < 0) begin
+          first_single = h;
+        end else if (head_slot(id, h) != head_slot(id, first_single)) begin
+          second_single = h;
+        end
+      end
+    end
+    if (second_single < 0) begin
+      fail("case heads has no two one-block heads on different slots");
+      return;
+    end
+
+    // While the first head drains at one beat in eight, the stall rises at
+    // every beat that enters the output FIFO. Moving the second head by one
+    // cycle at a time puts the end of its block at each cycle of that pattern.
+    note($sformatf("heads %0d and %0d sent %0d to %0d cycles apart, the first taken at one beat in eight cycles",
+                   first_single, second_single, SPACING_FIRST, SPACING_FIRST + SPACING_STEPS - 1));
+    for (int spacing = SPACING_FIRST; spacing < SPACING_FIRST + SPACING_STEPS; spacing++) begin
+      for (int delay = 1; delay <= SPACING_STEPS; delay++) begin
+        plan_clear();
+        plan_add(id, first_single, 1, READY_TRICKLE);
+        plan_add(id, second_single, 1, READY_ALWAYS);
+        u_north.plan_idle_before[0] = delay;
+        u_north.plan_idle_before[1] = spacing - int'(plan_stream_start[1]);
+        if (u_north.plan_idle_before[1] < 1) begin
+          fail($sformatf("head %0d has %0d beats, too many for a spacing of %0d cycles", first_single, plan_stream_start[1], spacing));
+          return;
+        end
+        run_plan(0, 2);
+        count_heads(0, 2);
+      end
+    end
+    check_snapshot("after the trickled heads");
   endtask
 
   task automatic test_zero();
@@ -970,6 +1065,42 @@ module scutum_attn_tb;
       end
     end
     check_snapshot("after the core reset sweep");
+
+    // The ring reset drops the pending snapshot with the ring's copy, so
+    // SNAPSHOT reads 0 at once and the next request must be served. Its
+    // counts lie between none and those of the short case that runs meanwhile.
+    note($sformatf("both resets at each of %0d core cycles after a snapshot request", SWEEP_OFFSETS));
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      request_snapshot();
+      repeat (offset) begin
+        @(posedge core_clk);
+      end
+      fork
+        core_reset(CORE_RESET_MINIMUM);
+        begin
+          #(core_period * 0.17);
+          ring_reset(RING_RESET_MINIMUM, 1'b0);
+        end
+      join
+      forget_counts();
+      wait_core_running();
+      fork
+        begin
+          check_register(ADDRESS_SNAPSHOT, 8'h00);
+          u_ring.write_register(ADDRESS_SNAPSHOT, 8'h01);
+          u_ring.wait_snapshot(done);
+          u_ring.read_counters(status, blocks, heads, stalls);
+          if ((status & ~8'(case_status[id_a])) !== 8'h00 || blocks > head_blocks[case_first_head[id_a] + head][31:0] || heads > 16'd1) begin
+            fail($sformatf("snapshot after both resets at offset %0d shows status %h, %0d blocks and %0d heads", offset, status, blocks, heads));
+          end
+        end
+        short_case(id_a, head);
+      join
+      if (offset % 8 == 7) begin
+        note($sformatf("sweep of both resets at offset %0d", offset));
+      end
+    end
+    check_snapshot("after the sweep of both resets");
 
     // The data path keeps running through the ring resets, so each snapshot
     // lies between the cases finished before it and those started.

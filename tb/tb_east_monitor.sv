@@ -22,12 +22,20 @@ module tb_east_monitor (
   localparam int READY_PATTERN = 3;
   localparam int READY_LONG_LOW = 4;
   localparam int READY_SWEEP = 5;
+  localparam int READY_TRICKLE = 6;
 
   // Each swept head gets three drops of 32 cycles, 43 cycles apart, so 43
   // heads cover every offset from 0 to 128 of a head's output. A 32-cycle
   // drop fills the output FIFO past its stall level.
   localparam int SWEEP_STEP = 43;
   localparam int SWEEP_DROP = 32;
+
+  // A trickled head is refused for its first 32 cycles, which fills the
+  // output FIFO to its stall level, and is then taken one beat in eight
+  // cycles. Each beat taken lets exactly one more in, so the stall rises
+  // again at every beat that enters the FIFO.
+  localparam int TRICKLE_FILL = 32;
+  localparam int TRICKLE_EVERY = 8;
 
   // Bit 64 stays set in every entry that no case file has written
   logic [64:0] beats [BEAT_DEPTH];
@@ -38,6 +46,7 @@ module tb_east_monitor (
   int plan_blocks [PLAN_DEPTH];
   int plan_ready_mode [PLAN_DEPTH];
 
+  int     head_first;
   int     head_next;
   int     head_end;
   int     beat_in_head;
@@ -66,6 +75,7 @@ module tb_east_monitor (
   // throughput measured at the ports
   logic   measure;
   logic   offered [PLAN_DEPTH];
+  logic   measured [PLAN_DEPTH];
   longint first_offer [PLAN_DEPTH];
   longint last_refusal;
   longint last_north_idle;
@@ -79,6 +89,7 @@ module tb_east_monitor (
   initial begin
     out_ready = 1'b0;
     beats_loaded = 0;
+    head_first = 0;
     head_next = 0;
     head_end = 0;
     beat_in_head = 0;
@@ -112,6 +123,7 @@ module tb_east_monitor (
     for (int i = 0; i < PLAN_DEPTH; i++) begin
       plan_ready_mode[i] = READY_ALWAYS;
       offered[i] = 1'b0;
+      measured[i] = 1'b0;
     end
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       beats[i] = {1'b1, 64'd0};
@@ -150,9 +162,11 @@ module tb_east_monitor (
   task automatic expect_heads(input int first_head, input int end_head);
     for (int head = first_head; head < end_head; head++) begin
       offered[head] = 1'b0;
+      measured[head] = 1'b0;
     end
     beat_in_head = 0;
     heads_received = 0;
+    head_first = first_head;
     head_next = first_head;
     head_end = end_head;
     while (head_next < head_end) begin
@@ -171,7 +185,7 @@ module tb_east_monitor (
     longint window_start;
     int over;
 
-    if (head >= 3 && offered[head - 1]) begin
+    if (head > head_first && offered[head - 1]) begin
       window_start = first_offer[head - 1] - QUIET_BEFORE;
       if (last_refusal < window_start && last_north_idle < window_start) begin
         over = int'(cycle - first_offer[head - 1]) - BLOCK_CYCLES * plan_blocks[head];
@@ -180,6 +194,7 @@ module tb_east_monitor (
         end
         intervals_measured++;
         blocks_measured += plan_blocks[head];
+        measured[head] = 1'b1;
       end
     end
   endtask
@@ -230,6 +245,10 @@ module tb_east_monitor (
             ready = 1'b0;
           end
         end
+      end
+      READY_TRICKLE: begin
+        ready = offered[head_next] && (cycle + 1 - first_offer[head_next] >= TRICKLE_FILL) &&
+                ((cycle + 1 - first_offer[head_next]) % TRICKLE_EVERY == 0);
       end
       default: begin
         ready = 1'b1;

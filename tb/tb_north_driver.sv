@@ -29,6 +29,7 @@ module tb_north_driver (
   // heads to send, filled by the test
   int plan_first_beat [PLAN_DEPTH];
   int plan_end_beat [PLAN_DEPTH];
+  int plan_idle_before [PLAN_DEPTH];
 
   int   gap_percent;
   int   gap_longest;
@@ -58,6 +59,9 @@ module tb_north_driver (
     gap_left = 0;
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       beats[i] = {1'b1, 256'd0};
+    end
+    for (int i = 0; i < PLAN_DEPTH; i++) begin
+      plan_idle_before[i] = 0;
     end
   end
 
@@ -135,18 +139,30 @@ module tb_north_driver (
     return 0;
   endfunction
 
+  // A planned idle time before a head replaces the random gap
+  function automatic int head_gap(input int head);
+    if (plan_idle_before[head] > 0) begin
+      return plan_idle_before[head];
+    end
+    return pick_gap();
+  endfunction
+
   // Drive the stream from a clocked process so that kv_ready is sampled
   // before this edge's updates.
   always @(posedge clk) begin
     if (running && kv_valid && kv_ready === 1'b1) begin
       cursor++;
-      if (cursor == plan_end_beat[run_head]) begin
+      if (cursor != plan_end_beat[run_head]) begin
+        gap_left = pick_gap();
+      end else begin
         run_head++;
         if (run_head < run_end) begin
           cursor = plan_first_beat[run_head];
+          gap_left = head_gap(run_head);
+        end else begin
+          gap_left = pick_gap();
         end
       end
-      gap_left = pick_gap();
     end
     if (running && (abort || run_head >= run_end)) begin
       running = 1'b0;
@@ -169,7 +185,7 @@ module tb_north_driver (
       run_head = first_head;
       run_end = end_head;
       cursor = plan_first_beat[first_head];
-      gap_left = pick_gap();
+      gap_left = head_gap(first_head);
       running = 1'b1;
       wait (!running);
     end
