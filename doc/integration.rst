@@ -12,8 +12,10 @@ SCUTUM-ATTN specification gives the design.
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle sized for a starting utilization of 54%. Its
-size comes from the first synthesis and is not fixed yet. Signals route on M1
+The outline is a 3:2 rectangle sized for a starting utilization of 54%. From
+the first synthesis the die is 225.612 x 150.390 um (33,929.8 um2) and the
+core 223.452 x 148.230 um. The outline becomes fixed at RTL freeze, which has
+not been declared yet. Signals route on M1
 to M7 inside the block, and M8 and M9 are left to the top.
 
 .. list-table::

@@ -798,4 +798,31 @@ The size derived from the first synthesis is in the section Outline below.
 Outline
 ~~~~~~~
 
-To be derived from the first synthesis.
+The first synthesis of the whole RTL at 16 lanes gave 89,672 cells. With
+every flip-flop swapped for its SDFH scan flop the cells take 13,503.5 um2,
+and the eight macros take 4,377.3 um2. At 54% the core must hold
+17,880.8 / 0.54 = 33,112.6 um2. A 3:2 die with a margin of 1.08 um on every
+side (a whole number of rows and sites, so both edges stay on the grid) then
+gives the outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 225.612
+     - 150.390
+     - 33,929.8
+   * - core
+     - 223.452
+     - 148.230
+     - 33,122.3
+
+The starting utilization is 53.98%. The outline is 27% wider than the plan's
+estimate of 178 x 119 um, because the netlist holds 1.6 times the planned
+cells. The weighted sum (27,588 cells) and the two unpackers (11,691 and
+11,343 cells, of which 3,891 and 3,840 flip-flops hold the read-ahead and
+window beats) account for most of the difference.
