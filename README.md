@@ -22,16 +22,17 @@ signed off. The RTL is not frozen.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | clock | 1,176 ps at SS | +120.7 ps worst slack, 0 TNS, after detailed placement, ideal clocks, 5% OCV, 35 ps uncertainty | place-4 |
-| throughput | every block 128 cycles when neither side stalls | `block_cycles_over` 0 over 108 measured blocks | bench `+test=workload` |
+| throughput | every block 128 cycles when neither side stalls | `block_cycles_over` 0 over 126 measured blocks | bench `+test=workload` |
 | bit-exact outputs | match the reference model | all 11 bench runs pass | `signoff --only lock,design,bench` |
 | coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors listed below | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught, 2 survivors listed below | `signoff --only mutants` |
 | cells | about 50,000 | 89,672 after synthesis | place-4 |
 | outline | 3:2, 54% starting utilization | 225.612 x 150.390 um die, 53.98% | place-4 |
-| SLVT share | at most 32% of cells | see `make check-vt` | place-4 |
+| SLVT share | at most 32% of cells | 7.7% after synthesis, 3.7% after placement | place-4 |
 | hold, IR drop, DRC, LVS | | not run | |
 
-Figures come from commit FIGURES_COMMIT. Timing figures rest on the SRAM
+The flow figures come from commit 8de589a and the bench figures from commit
+5fbe412 (`make ci`). Timing figures rest on the SRAM
 macros' typical-only view, so they are estimates.
 
 ## Using the repository
@@ -59,7 +60,14 @@ flow reads in place. Python 3 with pytest runs the model tests.
 
 ## Open items
 
-- Mutant survivors: RTL_SURVIVORS
+- Mutant survivors 27 (`output_stage`, `channel_valid[0]` stuck at 1) and 93
+  (`score_array`, its reset register stuck at 0). Both change the block's
+  behaviour only after a core reset shorter than the specified minimum of
+  eight cycles, so no legal input shows them; no test catches them.
+- After the north stream has been idle, the first value block of a restart
+  arrives behind its key block, and the bench measures throughput there only
+  once 40 beats of the head are buffered. Without that lead a block takes two
+  cycles more than 128.
 - LANES = 8 is not built. The top rejects any value other than 16.
 - The synthesized netlist has 89,672 cells against about 50,000 planned.
 - Clock tree, scan chains, routing, GDS, hand-off views and the whole
