@@ -1,4 +1,4 @@
-include = "signoff/scutum_attn.limits.toml"
+include = ["signoff/scutum_attn.limits.toml", "signoff/scutum_attn.power.toml"]
 design = "design.json"
 
 [files]
