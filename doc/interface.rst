@@ -391,6 +391,13 @@ directions, and the internal ring reset follows ``ring_rst_n`` by two
 ``ring_clk`` cycles. You must hold each pin low for at least the minimum length
 in the port table, with its clock running.
 
+At power-up, when both resets are applied together, release ``core_rst_n`` no
+earlier than ``ring_rst_n``. The engine enable that gates ``kv_ready`` and
+``query_ready`` comes from the ring's ``CONTROL`` register, which holds no
+known value until the ring reset has acted, so a core that leaves reset first
+shows ``kv_ready`` and ``query_ready`` unknown in four-state simulation until
+the ring catches up (about 12 ``core_clk`` cycles at the minimum lengths).
+
 No port takes a transfer while its domain is in reset. While the core is in
 reset, ``kv_ready``, ``query_ready`` and ``out_valid`` are low. While the ring
 is in reset, ``ring_out_valid`` is low and a byte that arrives is neither
