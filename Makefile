@@ -10,6 +10,7 @@ export NUM_CORES ?= 6
 export CORNERS ?= SS
 export RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))
 export GLOBAL_PLACE_TIMING ?= 1
+export PYTHON_EXE ?= python3
 
 OPENROAD := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 YOSYS := timeout 3600 yosys
@@ -17,21 +18,28 @@ LOGS := $(BUILD_DIR)/logs
 CHECK := QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all flow synth scan floorplan pdn global_place place
+.PHONY: stitch cts global_route route gds final-report clock-tree-report
 .PHONY: ci checks check-outline check-vt check-floorplan check-scripts ci-flow early clean-flow
 
 all: flow checks
 
 # Stages
 # Each stage reads the database of the one before and writes its own, so a
-# change restarts the flow from the stage that it touches. Clock tree,
-# routing and ECO stages follow placement as 7_cts, 8_route and 9_eco.
-flow: place
+# change restarts the flow from the stage that it touches. Scan stitching,
+# clock tree and routing follow placement as 7_stitch to 10_route, and the
+# routed block is saved as 6_final, the name that sign-off reads.
+flow: gds
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/2_scan.odb
 floorplan: $(BUILD_DIR)/3_floorplan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 global_place: $(BUILD_DIR)/5_global_place.odb
 place: $(BUILD_DIR)/6_place.odb
+stitch: $(BUILD_DIR)/7_stitch.odb
+cts: $(BUILD_DIR)/8_cts.odb
+global_route: $(BUILD_DIR)/9_global_route.odb
+route: $(BUILD_DIR)/10_route.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 $(LOGS):
 	mkdir -p $@
@@ -57,6 +65,43 @@ $(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl fl
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb flow/place.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/6_place.log
 	head -12 $(BUILD_DIR)/reports/6_place_timing.txt
+
+# Stages after placement
+# The clock tree and both routing stages load SS and FF, so that setup is
+# repaired at SS and hold at FF. Detailed routing gets three hours.
+BOTH_CORNERS := CORNERS="SS FF"
+ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen timeout 10800 openroad -exit -no_init -threads $(NUM_CORES)
+
+$(BUILD_DIR)/7_stitch.odb: $(BUILD_DIR)/6_place.odb flow/stitch.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/7_stitch.log
+	tail -17 $(BUILD_DIR)/reports/scan_chains.txt
+
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_stitch.odb flow/cts.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+	$(BOTH_CORNERS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log
+	head -9 $(BUILD_DIR)/reports/8_cts_timing.txt
+
+$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb flow/global_route.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+	$(BOTH_CORNERS) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/9_global_route.log
+	head -9 $(BUILD_DIR)/reports/9_global_route_timing.txt
+
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb flow/route.tcl flow/setup.tcl | $(LOGS)
+	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/10_route.odb flow/gds.py | $(LOGS)
+	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
+
+# Routed timing and clock tree figures at SS and FF, one corner a session
+final-report: $(BUILD_DIR)/10_route.odb flow/final_report.tcl | $(LOGS)
+	for corner in SS FF; do \
+	  CORNERS=$$corner $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/10_route_report_$$corner.log; \
+	  head -9 $(BUILD_DIR)/reports/10_route_timing_$$corner.txt; \
+	done
+
+CLOCK_TREE_ODB ?= $(BUILD_DIR)/10_route.odb
+clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
+	for corner in SS FF; do \
+	  CORNERS=$$corner ODB=$(CLOCK_TREE_ODB) $(CHECK) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
+	done
 
 # Checks of the targets
 checks: check-outline check-vt check-floorplan
@@ -113,3 +158,44 @@ early: $(BUILD_DIR)/6_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Scan shift simulation
+# The chains are flushed on the routed database once it exists, otherwise on
+# the stitched one. The second run must fail, on a copy of the netlist in
+# which two flops of chain 3 have exchanged their scan inputs.
+.PHONY: check-scan check-four-state
+SCAN_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/7_stitch.odb)
+SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
+SCAN_DIR := build/checks/scan_shift
+check-scan: $(SCAN_ODB)
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(SCAN_DIR) --threads $(NUM_CORES)
+	python3 tests/cases/scan_swap.py $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(SCAN_DIR)/swapped.v 3 200 700
+	! python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/swapped.v --chains $(SCAN_CHAINS) --work $(SCAN_DIR)/swapped --threads $(NUM_CORES) > $(SCAN_DIR)/swapped.log 2>&1
+	grep -E "^chain +3: .* [1-9][0-9]* mismatches" $(SCAN_DIR)/swapped.log
+	@echo "check-scan: every chain shifted, and the swapped chain failed"
+
+# Four-state reset check
+# The second run must fail, on a copy of the RTL in which the output FIFO's
+# count loses its reset.
+FOUR_STATE_DIR := build/checks/four_state
+check-four-state:
+	scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl reset_a
+	rm -rf $(FOUR_STATE_DIR)/bad_rtl
+	cp -r rtl $(FOUR_STATE_DIR)/bad_rtl
+	sed -i "s/      count <= 4'd0;/      count <= count;/" $(FOUR_STATE_DIR)/bad_rtl/output_fifo.sv
+	! cmp -s rtl/output_fifo.sv $(FOUR_STATE_DIR)/bad_rtl/output_fifo.sv
+	! scripts/four_state.sh $(FOUR_STATE_DIR)/bad_rtl $(FOUR_STATE_DIR)/bad reset_a > $(FOUR_STATE_DIR)/bad.log 2>&1
+	grep "out_valid is x" $(FOUR_STATE_DIR)/bad.log
+	@echo "check-four-state: the RTL passed, and the copy without the FIFO count reset failed"
+
+# Whole sign-off
+# Rebuilds the block to GDS, runs the sign-off command and then every own
+# check, and fails at the end if any of them failed.
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run signoff/scutum_attn.toml --out build/signoff/scutum_attn || status=1; \
+	for target in checks check-scan check-four-state clock-tree-report; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status

@@ -1,11 +1,11 @@
 Flow runs
 =========
 
-Every run is at SS with ideal clocks, 5% OCV and 35 ps of setup uncertainty.
-The macros have a typical view only, so all slack figures are estimates.
-Hold, global-route overflow and DRC come after the clock tree and routing and
-were not run. Area is the placed cell and macro area, and utilization counts
-cells, taps and macros over the core.
+Every run is at SS with 5% OCV and 35 ps of setup uncertainty, with ideal
+clocks up to placement and propagated clocks from the clock tree on. Hold is
+the worst of SS and FF with both corners loaded. The macros have a typical
+view only, so all slack figures are estimates. Area is the placed cell and
+macro area, and utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +87,71 @@ cells, taps and macros over the core.
      - not run
      - not reported
      - 54% at the floorplan
+   * - stitch-1
+     - scan chains stitched
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 18,232
+     - 55.5%
+   * - cts-1
+     - clock tree, stopped in hold repair
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - -157.0
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-2
+     - clock tree, setup and hold repair
+     - 89,672
+     - 225.612 x 150.390
+     - 13.7
+     - 0
+     - -34.4 (SE pins)
+     - not run
+     - not run
+     - 19,574
+     - 59.5%
+   * - route-1
+     - global route
+     - 89,672
+     - 225.612 x 150.390
+     - -27.2
+     - -60.4
+     - -7.7
+     - 0
+     - not run
+     - 19,574
+     - 59.5%
+   * - route-2
+     - detailed route, stopped after pass 10 of 24
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 675 router markers
+     - 19,574
+     - 59.5%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
 the synchronizer pattern in the constraints was corrected, and place-4 was
 repeated from a fresh synthesis with the same figures. ci-1 and ci-2 are
 ``make ci-flow`` before and after that change, in 4 min 10 s and 4 min 26 s.
+
+After placement, ``stitch-1.rst`` covers the scan chains, ``cts-1.rst`` the
+clock tree and hold repair (cts-1 and cts-2), and ``route-1.rst`` global
+routing (route-1) and the detailed routing that was stopped (route-2). The
+figures from cts-2 on rest on the placement estimate or the global routes,
+since the block was never extracted. The DRC figure of route-2 is the
+router's own count at its last pass, not a sign-off check.

@@ -1,0 +1,27 @@
+# Detailed routing
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/9_global_route.odb
+read_guides $build/9_global_route.guide
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route on M2 to M7
+detailed_route \
+  -output_drc $reports/10_route_drc.rpt \
+  -droute_end_iter 64 \
+  -save_guide_updates \
+  -verbose 1
+
+# Fill the empty sites
+# Filler only, because decap cells added after routing can break spacing to
+# the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Save the routed block
+# The DEF is written before any extraction, which drops the router's patches.
+write_db $build/10_route.odb
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
