@@ -127,7 +127,11 @@ Because the budgets count from the mean clock arrival at the registers, the
 block's insertion delay does not eat into them. You must balance it in the
 top, so that the mean arrival at the block's registers lines up with the
 clock at the neighbours' registers. The port registers are held close to the
-mean. The table is filled in from the routed block.
+mean. The figures below come from the clock tree stage (run cts-2), with wires
+estimated from placement and one corner loaded at a time. They are estimates
+until the routed block is extracted. At SS the port registers lie 66.8 ps from
+the mean, beyond the 58.8 ps (5% of the period) that sign-off allows, so the
+tree still has to be balanced.
 
 .. list-table:: Insertion delay and port-register skew
    :header-rows: 1
@@ -138,20 +142,20 @@ mean. The table is filled in from the routed block.
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - not yet measured
-     - not yet measured
+     - 364.5 ps
+     - 66.8 ps
    * - ``core_clk``
      - FF
-     - not yet measured
-     - not yet measured
+     - 214.1 ps
+     - 39.4 ps
    * - ``ring_clk``
      - SS
-     - not yet measured
-     - not yet measured
+     - 98.5 ps
+     - 5.9 ps (register skew)
    * - ``ring_clk``
      - FF
-     - not yet measured
-     - not yet measured
+     - 57.0 ps
+     - 5.2 ps (register skew)
 
 Resets
 ------

@@ -770,7 +770,12 @@ Because ``scan_en`` is also the test enable of every clock gate, every
 flip-flop shifts whatever the stall and the stage enables.
 
 The RTL has the scan ports with ``scan_out`` tied low. The chains are stitched
-after placement.
+after placement in the order of the flops' locations, 1,046 or 1,047 flops in
+each core chain and 109 in the ring chain. A link inverts wherever it leaves a
+flop's inverted output, so each chain inverts its data an odd or even number
+of times. The flow writes the list of every chain's flops and inversions to
+``build/flow/reports/scan_chains.txt``, and the scan shift simulation reads
+it.
 
 Floorplan
 ---------
