@@ -6,11 +6,13 @@ SHELL := /bin/bash
 
 export BUILD_DIR ?= build/flow
 export FLOW_DIR := flow
-export NUM_CORES ?= 6
+export NUM_CORES ?= 8
 export CORNERS ?= SS
 export RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))
 export GLOBAL_PLACE_TIMING ?= 1
 export PYTHON_EXE ?= python3
+# Extra flags for the whole sign-off run, such as --record
+SIGNOFF_FLAGS ?=
 
 OPENROAD := QT_QPA_PLATFORM=offscreen timeout 3600 openroad -exit -no_init -threads $(NUM_CORES)
 YOSYS := timeout 3600 yosys
@@ -18,7 +20,7 @@ LOGS := $(BUILD_DIR)/logs
 CHECK := QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all flow synth scan floorplan pdn global_place place
-.PHONY: stitch cts global_route route gds final-report clock-tree-report
+.PHONY: stitch cts global_route route eco gds final-report clock-tree-report
 .PHONY: ci checks check-outline check-vt check-floorplan check-scripts ci-flow early clean-flow
 
 all: flow checks
@@ -27,7 +29,8 @@ all: flow checks
 # Each stage reads the database of the one before and writes its own, so a
 # change restarts the flow from the stage that it touches. Scan stitching,
 # clock tree and routing follow placement as 7_stitch to 10_route, and the
-# routed block is saved as 6_final, the name that sign-off reads.
+# routed block, after timing repair (eco), is saved as 6_final, the name that
+# sign-off reads.
 flow: gds
 synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/2_scan.odb
@@ -39,6 +42,7 @@ stitch: $(BUILD_DIR)/7_stitch.odb
 cts: $(BUILD_DIR)/8_cts.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
 route: $(BUILD_DIR)/10_route.odb
+eco: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 $(LOGS):
@@ -87,19 +91,22 @@ $(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb flow/global_route.tcl fl
 $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb flow/route.tcl flow/setup.tcl | $(LOGS)
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/10_route.odb flow/gds.py | $(LOGS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+	$(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
 
 # Routed timing and clock tree figures at SS and FF, one corner a session
-final-report: $(BUILD_DIR)/10_route.odb flow/final_report.tcl | $(LOGS)
+final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)
 	for corner in SS FF; do \
-	  CORNERS=$$corner $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/10_route_report_$$corner.log; \
-	  head -9 $(BUILD_DIR)/reports/10_route_timing_$$corner.txt; \
+	  CORNERS=$$corner $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/6_final_report_$$corner.log; \
+	  head -9 $(BUILD_DIR)/reports/6_final_timing_$$corner.txt; \
 	done
 
-CLOCK_TREE_ODB ?= $(BUILD_DIR)/10_route.odb
+CLOCK_TREE_ODB ?= $(BUILD_DIR)/6_final.odb
 clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	  CORNERS=$$corner ODB=$(CLOCK_TREE_ODB) $(CHECK) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
 	done
 
@@ -194,7 +201,7 @@ check-four-state:
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/scutum_attn.toml --out build/signoff/scutum_attn || status=1; \
+	signoff run signoff/scutum_attn.toml --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in checks check-scan check-four-state clock-tree-report; do \
 	  $(MAKE) $$target || status=1; \
 	done; \

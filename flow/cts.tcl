@@ -99,7 +99,8 @@ set ring_nets [clock_nets ring_clk]
 # that feeds the nearest ungated leaf buffer, so the macro sits one buffer
 # below the same branch as the registers around it. Hanging the pins straight
 # on a leaf net put up to 72 um of wire behind a loaded leaf buffer, which
-# clocked the value SRAMs 149 ps after their neighbours at SS.
+# clocked the value SRAMs 149 ps after their neighbours at SS. A BUFx4 there
+# gave the two 25 fF pins a slew of 124 ps at SS (cts-2), so it is a BUFx12f.
 proc center_of {inst} {
   global dbu
   set box [$inst getBBox]
@@ -124,7 +125,7 @@ set macro_pins {}
 foreach iterm $macro_clocks {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 dict for {name pins} $macro_pins {
   set macro [$block findInst $name]
@@ -156,6 +157,18 @@ dict for {name pins} $macro_pins {
   incr index
 }
 
+# Repair the slow clock nets and balance the branches by measurement
+# The builder's own estimate left the gated branches 140 ps apart at SS and
+# the port registers 67 ps from the mean (cts-2), against 58.8 ps allowed.
+# The constraints are read again with propagated clocks, so that the port
+# delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source [file dirname [info script]]/clock_balance.tcl
+repair_clock_slew
+balance_clock core_clk
+set core_nets [clock_nets core_clk]
+
 # Widen and space the trunks
 # The leaf nets keep the default rule, so the many short sink wires do not
 # crowd the lower layers.
@@ -170,11 +183,6 @@ dict for {net role} [dict merge $core_nets $ring_nets] {
 puts "Non-default rule on $trunks trunk nets"
 
 # Time the built tree
-# The constraints are read again with propagated clocks, so the port delays
-# count from the registers' mean arrival.
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-
 estimate_parasitics -placement
 
 # Repair setup at SS

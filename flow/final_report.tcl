@@ -5,7 +5,7 @@ if {[llength $timing_corners] != 1} {
   error "load exactly one corner (CORNERS), not $timing_corners"
 }
 set corner [lindex $timing_corners 0]
-read_db $build/10_route.odb
+read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
@@ -17,8 +17,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final_$corner.spef
 
 # Report setup, hold and the electrical limits
-report_timing_summary $reports/10_route_timing_$corner.txt
-utl::redirectFileBegin $reports/10_route_checks_$corner.txt
+report_timing_summary $reports/6_final_timing_$corner.txt
+utl::redirectFileBegin $reports/6_final_checks_$corner.txt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -17,6 +17,27 @@ global_route -congestion_iterations 30 \
   -congestion_report_file $reports/9_congestion.rpt \
   -verbose
 
+# Repair timing on the global routes
+# Setup fell by 41 ps from the clock tree's estimate to the global routes
+# (route-1), at clock-gate enables whose gate is clocked 190 ps before the
+# registers that launch them, and scan links were 7.7 ps short of hold. Setup
+# is repaired at SS with the functional constraints, hold at both corners with
+# scan_en released, as in the clock tree step. The moved cells are then
+# legalized and their nets routed again.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_congestion_incremental.rpt
+global_connect
+check_placement -verbose
+
 # Time the routed estimate at both corners
 estimate_parasitics -global_routing
 report_timing_summary $reports/9_global_route_timing.txt

@@ -20,8 +20,5 @@ global_connect
 check_placement -verbose
 
 # Save the routed block
-# The DEF is written before any extraction, which drops the router's patches.
+# Timing repair on it (eco.tcl) then writes the final block.
 write_db $build/10_route.odb
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

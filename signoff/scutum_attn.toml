@@ -1,10 +1,14 @@
 include = ["signoff/scutum_attn.limits.toml", "signoff/scutum_attn.power.toml"]
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another run of the flow.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
