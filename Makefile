@@ -20,7 +20,7 @@ LOGS := $(BUILD_DIR)/logs
 CHECK := QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all flow synth scan floorplan pdn global_place place
-.PHONY: stitch cts global_route route eco gds final-report clock-tree-report
+.PHONY: stitch cts global_route route eco gds views final-report clock-tree-report
 .PHONY: ci checks check-outline check-vt check-floorplan check-scripts ci-flow early clean-flow
 
 all: flow checks
@@ -96,6 +96,18 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb flow/eco.tcl flow/setup.tcl 
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
+
+# Hand-off views
+# GDS, LEF, netlist, SPEF, SDC, Liberty and timing reports at SS and FF, one
+# corner a session, into build/flow/views.
+views: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$${mode}_$$corner.log; \
+	  done; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/scutum_attn.gds
+	ls -l $(BUILD_DIR)/views
 
 # Routed timing and clock tree figures at SS and FF, one corner a session
 final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)
@@ -202,7 +214,7 @@ check-four-state:
 signoff: gds
 	status=0; \
 	signoff run signoff/scutum_attn.toml --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in checks check-scan check-four-state clock-tree-report; do \
+	for target in checks check-scan check-four-state clock-tree-report views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -50,12 +50,17 @@ global_route -start_incremental
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
+# scan_en is released so that the scan links between flops get their hold
+# buffers, and its own paths are left out: both sign-off modes hold it
+# constant, so no path from it is timed there.
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 2
   set_dont_use $delay_cells
+  reset_path -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement
