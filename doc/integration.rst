@@ -216,45 +216,45 @@ activity of the testbench's workload run.
 Hand-off views
 --------------
 
-You receive these views of the routed block. None has been built yet.
+``make views`` writes every view of the routed block into
+``build/flow/views``. Each corner and mode is written in an OpenROAD session
+of its own, so the FF views carry only FF delays.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
-     - make target
-     - state
    * - GDS
-     - layout with the SRAM macros
-     - ``make gds``
-     - not yet built
+     - ``scutum_attn.gds``
+     - layout, with the SRAM macros as empty cells of their LEF names
    * - LEF
-     - abstract with pins and blockages on M1 to M7
-     - ``make lef``
-     - not yet built
+     - ``scutum_attn.lef``
+     - abstract with signal pins on M5 (north, south) and M4 (west, east),
+       supply pins on the M7 straps and blockages on M1 to M7
    * - Liberty
-     - timing model at SS and FF
-     - ``make lib``
-     - not yet built
+     - ``scutum_attn_SS.lib``, ``scutum_attn_FF.lib``
+     - timing model of the mode ``func``
    * - netlist
+     - ``scutum_attn.v``
      - final Verilog netlist with scan
-     - ``make netlist``
-     - not yet built
    * - SPEF
-     - parasitics at SS and FF
-     - ``make spef``
-     - not yet built
+     - ``scutum_attn_SS.spef``, ``scutum_attn_FF.spef``
+     - parasitics extracted from the routed block
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
-     - ``make sdc``
-     - not yet built
+     - ``scutum_attn_func.sdc``, ``scutum_attn_shift.sdc``
+     - the block's constraints for both modes
    * - timing reports
+     - ``scutum_attn_MODE_setup_CORNER.txt``, ``scutum_attn_MODE_hold_CORNER.txt``
      - setup and hold at SS and FF for each mode
-     - ``make timing``
-     - not yet built
 
-``make views`` builds them all.
+The Liberty model is written with ideal drivers at the inputs, because the
+timing model would otherwise count the input driving cell into every arc, the
+clock's included, and the top would see hold margins that flat timing does
+not have. In the mode ``shift`` OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1, so the shift reports leave the gated
+registers out. The sign-off run times them.
 
 Estimates
 ---------

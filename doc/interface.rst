@@ -399,7 +399,10 @@ shows ``kv_ready`` and ``query_ready`` unknown in four-state simulation until
 the ring catches up (about 12 ``core_clk`` cycles at the minimum lengths).
 
 No port takes a transfer while its domain is in reset. While the core is in
-reset, ``kv_ready``, ``query_ready`` and ``out_valid`` are low. While the ring
+reset, ``kv_ready``, ``query_ready`` and ``out_valid`` are low. At power-up
+they hold the registers' power-up values until the internal reset has acted,
+three ``core_clk`` cycles after ``core_rst_n`` falls, so the neighbours must
+ignore them until then. While the ring
 is in reset, ``ring_out_valid`` is low and a byte that arrives is neither
 served nor forwarded. Beats and words that the north and west ports take
 between the fall of ``core_rst_n`` and the internal reset are discarded like

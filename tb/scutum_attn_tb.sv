@@ -95,6 +95,7 @@ module scutum_attn_tb;
   );
 
   logic checks_paused;
+  logic first_reset_done = 1'b0;
 
   tb_north_driver u_north (
     .clk      (core_clk),
@@ -116,7 +117,8 @@ module scutum_attn_tb;
     .out_data      (out_data),
     .out_ready     (out_ready),
     .kv_valid      (kv_valid),
-    .checks_paused (checks_paused)
+    .checks_paused (checks_paused),
+    .reset_done    (first_reset_done)
   );
 
   tb_ring_port u_ring (
@@ -165,7 +167,6 @@ module scutum_attn_tb;
   int     busy_slot_loads = 0;
   int     idle_cycles = 0;
   logic [15:0] core_pin_samples = '1;
-  logic   first_reset_done = 1'b0;
   logic   engine_off = 1'b0;
 
   // counts that a snapshot must show

@@ -7,7 +7,8 @@ module tb_east_monitor (
   input  logic [63:0] out_data,
   output logic        out_ready,
   input  logic        kv_valid,
-  input  logic        checks_paused
+  input  logic        checks_paused,
+  input  logic        reset_done
 );
 
   localparam int BEAT_DEPTH = 65536;
@@ -294,7 +295,11 @@ module tb_east_monitor (
     end
 
     // check a taken beat
-    if (out_valid === 1'b1 && out_ready) begin
+    // Until the first core reset has acted, the output register holds its
+    // power-up value, so beats taken then are not judged.
+    if (!reset_done) begin
+      // nothing to judge yet
+    end else if (out_valid === 1'b1 && out_ready) begin
       if (head_next >= head_end) begin
         fail($sformatf("beat %h taken with no result pending", out_data));
       end else begin
