@@ -40,6 +40,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[retimed]]
+registers = ["u_query_store.slot_state*", "u_query_store.announce_read_pointer*", "*.stage2_exponent_field*", "u_softmax.u_exp2.drop_low_2*"]
+reason = "Yosys re-encodes the query slot states and the announce pointer, and merges exponent bits that equal other registers, so these have no partner by name; what they feed is compared over random runs"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
