@@ -213,7 +213,7 @@ check-four-state:
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	signoff run signoff/scutum_attn.toml --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for target in checks check-scan check-four-state clock-tree-report views; do \
 	  $(MAKE) $$target || status=1; \
 	done; \

@@ -169,10 +169,13 @@ repair_clock_slew
 balance_clock core_clk
 set core_nets [clock_nets core_clk]
 
-# Widen and space the trunks
-# The leaf nets keep the default rule, so the many short sink wires do not
-# crowd the lower layers.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Space the trunks
+# Double spacing only. M4 and M5 accept the widths 24, 120 and 216 nm and no
+# others (M6 and M7 32, 160 and 288 nm), and trunks of twice the width left
+# over 3,000 rect-only markers on M4 and M5 after the router's first pass
+# (route-4). The leaf nets keep the default rule, so the many short sink
+# wires do not crowd the lower layers.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunks 0
 dict for {net role} [dict merge $core_nets $ring_nets] {
   if {$role eq "trunk"} {

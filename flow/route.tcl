@@ -8,6 +8,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Route on M2 to M7
 detailed_route \
   -output_drc $reports/10_route_drc.rpt \
+  -drc_report_iter_step 4 \
   -droute_end_iter 64 \
   -save_guide_updates \
   -verbose 1
