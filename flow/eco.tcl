@@ -96,7 +96,7 @@ detailed_route \
   -output_drc $reports/11_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

@@ -13,10 +13,14 @@ detailed_route \
   -save_guide_updates \
   -verbose 1
 
+# Save the routes before filling
+write_db $build/10_route_unfilled.odb
+
 # Fill the empty sites
+# A gap beside an SLVT cell takes an SLVT filler (DPL-0050 without one).
 # Filler only, because decap cells added after routing can break spacing to
 # the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
