@@ -22,9 +22,18 @@ foreach corner $timing_corners {
   read_spef -corner $corner $build/10_route.spef
 }
 
+proc save_picture {} {
+  global build
+  save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    $build/6_final.png
+}
+
 proc report_slack {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
   return [list $setup $hold]
 }
@@ -36,6 +45,7 @@ if {$setup >= 0 && $hold >= 0} {
   write_db $build/6_final.odb
   write_def $build/6_final.def
   write_verilog $build/6_final.v
+  save_picture
   return
 }
 
@@ -52,7 +62,8 @@ if {$setup < 0} {
 }
 # scan_en is released so that the scan links between flops get their hold
 # buffers, and its own paths are left out: both sign-off modes hold it
-# constant, so no path from it is timed there.
+# constant, so no path from it is timed there. The false path stays, and
+# changes nothing once scan_en is held at 0 again.
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
@@ -60,7 +71,6 @@ if {$hold < 0} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 2
   set_dont_use $delay_cells
-  reset_path -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement
@@ -96,6 +106,7 @@ detailed_route \
   -output_drc $reports/11_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+write_db $build/11_eco_unfilled.odb
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
@@ -104,7 +115,12 @@ check_placement -verbose
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
+save_picture
 
-define_process_corner -ext_model_index 0 X
+# Time the repaired block
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_slack "after repair"
