@@ -91,8 +91,11 @@ $(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb flow/global_route.tcl fl
 $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb flow/route.tcl flow/setup.tcl | $(LOGS)
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
+# ECO_REPAIR = 1 repairs timing on the routed block; its detailed routing
+# stopped with a segmentation fault in eco-1, so it is off by default.
+ECO_REPAIR ?= 0
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
-	$(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	ECO_REPAIR=$(ECO_REPAIR) $(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log

@@ -40,13 +40,15 @@ proc report_slack {label} {
 lassign [report_slack "before repair"] setup hold
 
 # Repair only what fails
-if {$setup >= 0 && $hold >= 0} {
-  puts "eco: nothing to repair"
+# ECO_REPAIR = 0 saves the routed block unchanged. The repair's detailed
+# routing crashed on route-8 (eco-1), so make runs without it by default.
+if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0)} {
+  puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
   write_db $build/6_final.odb
   write_def $build/6_final.def
   write_verilog $build/6_final.v
   save_picture
-  return
+  exit
 }
 
 # Note each cell's master and place
