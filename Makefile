@@ -20,7 +20,7 @@ LOGS := $(BUILD_DIR)/logs
 CHECK := QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all flow synth scan floorplan pdn global_place place
-.PHONY: stitch cts global_route route eco gds views final-report clock-tree-report
+.PHONY: stitch cts global_route route eco gds views picture final-report clock-tree-report
 .PHONY: ci checks check-outline check-vt check-floorplan check-scripts ci-flow early clean-flow
 
 all: flow checks
@@ -111,6 +111,10 @@ views: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
 	done
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/scutum_attn.gds
 	ls -l $(BUILD_DIR)/views
+
+# Picture of the routed block for the README (runs/layout.png)
+picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	$(CHECK) flow/picture.tcl
 
 # Routed timing and clock tree figures at SS and FF, one corner a session
 final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)

@@ -13,6 +13,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Save the routed block's DEF before extraction
+# Extraction drops the router's patches, and a DEF written after it left 14
+# M2 patches out of the GDS (lvs on route-8).
+write_def $build/10_route.def
+
 # Extract the routed wires
 # The platform has one set of extraction rules, read for every corner.
 define_process_corner -ext_model_index 0 X
@@ -44,8 +49,8 @@ lassign [report_slack "before repair"] setup hold
 # routing crashed on route-8 (eco-1), so make runs without it by default.
 if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0)} {
   puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
-  write_db $build/6_final.odb
-  write_def $build/6_final.def
+  file copy -force $build/10_route.odb $build/6_final.odb
+  file copy -force $build/10_route.def $build/6_final.def
   write_verilog $build/6_final.v
   save_picture
   exit
