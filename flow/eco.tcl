@@ -51,6 +51,7 @@ if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0)} {
   puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
   file copy -force $build/10_route.odb $build/6_final.odb
   file copy -force $build/10_route.def $build/6_final.def
+  file mtime $build/6_final.odb [clock seconds]
   write_verilog $build/6_final.v
   save_picture
   exit

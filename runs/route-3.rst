@@ -76,14 +76,15 @@ second folder from the stitched database (cts-4 onwards). route-5 ran beside
 it as a fallback until the first pass of the new run had shown no rect-only
 marker, and was then stopped. It left no database.
 
-cts-4 and route-6: trunks at the default width
-----------------------------------------------
+cts-4, route-6 to route-8: trunks at the default width
+------------------------------------------------------
 
 The tree of cts-4 is that of cts-3 with the spacing-only rule, and its
 timing after the tree is the same (-40.6 ps at two clock-gate enables before
-global routing). Global routing with repair ended with no overflow, +1.9 ps
-of setup and +2.8 ps of hold. The first pass of detailed routing left 23,817
-markers (30,797 in route-5), none of them rect-only::
+global routing). Global routing with repair (route-6) ended with no
+overflow, +1.9 ps of setup and +2.8 ps of hold. The first pass of detailed
+routing (route-7) left 23,817 markers (30,797 in route-5), none of them
+rect-only::
 
     [INFO DRT-0199]   Number of violations = 23817.
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
@@ -94,3 +95,41 @@ markers (30,797 in route-5), none of them rect-only::
     Short                0      2   1556     54    290     16    340     10     55      0     23      0
     eolKeepOut           0      0   7959      0    452      0    413      0     33      0     24      0
 
+
+The router then needed six passes in 30 minutes on 8 threads::
+
+    pass      0      1      2    3   4   5   6
+    markers   23,817 2,743  1,773 30  2   2   0
+
+route-7 then stopped in filler placement, which had no SLVT filler for the
+gaps beside SLVT cells, before it had saved anything::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+With the SLVT fillers added and the routes saved before filling
+(commit 62aeae9), route-8 repeated route-7 pass for pass and wrote
+``10_route.odb`` with no router marker, 519,405 um of signal wire and
+997,486 vias.
+
+eco-1: timing repair on the routed block
+----------------------------------------
+
+The extracted route-8 block had +43.6 ps of setup at SS and -7.7 ps of hold
+at FF on 76 endpoints: write data of the ingress SRAM of slice 2, scan links
+and north input registers. Hold repair inserted two buffers and stopped::
+
+    eco before repair: worst setup 43.6 ps, worst hold -7.7 ps
+    [INFO RSZ-0046] Found 76 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    eco: 133 cells added, resized or moved, 297 nets to route again
+
+Detailed routing of the 297 nets then stopped with a segmentation fault
+after a connectivity error on the port net ``kv_data[103]``::
+
+    Error: checkConnectivity break, net kv_data[103]
+    Segmentation fault
+
+The repair is therefore off by default (``ECO_REPAIR=0``), and the routed
+block of route-8 is the final one. The hold misses stay open in
+``signoff/pending``.

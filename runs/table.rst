@@ -142,6 +142,105 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 675 router markers
      - 19,574
      - 59.5%
+   * - cts-3
+     - clock tree balanced by measurement, setup and hold repair
+     - 89,672
+     - 225.612 x 150.390
+     - -40.6
+     - -55.3
+     - -35.6 (SE pins, input registers)
+     - not run
+     - not run
+     - 19,781
+     - 60%
+   * - route-3
+     - detailed route of route-1 again, stopped after pass 22
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 409 router markers (405 rect-only)
+     - 19,574
+     - 59.5%
+   * - route-4
+     - global route of cts-3 with repair
+     - 89,672
+     - 225.612 x 150.390
+     - 7.2
+     - 0
+     - 2.9
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - route-5
+     - detailed route of route-4, stopped after pass 19
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 852 router markers (mostly rect-only)
+     - not reported
+     - not reported
+   * - cts-4
+     - cts-3 with spacing-only trunk rule
+     - 89,672
+     - 225.612 x 150.390
+     - -40.6
+     - -55.3
+     - -35.6 (SE pins, input registers)
+     - not run
+     - not run
+     - 19,781
+     - 60%
+   * - route-6
+     - global route of cts-4 with repair
+     - 89,672
+     - 225.612 x 150.390
+     - 1.9
+     - 0
+     - 2.8
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - route-7
+     - detailed route of route-6, stopped in filler placement
+     - 89,672
+     - 225.612 x 150.390
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 router markers after pass 6
+     - not reported
+     - not reported
+   * - route-8
+     - detailed route of route-6, routed block saved
+     - 89,672
+     - 225.612 x 150.390
+     - 43.6 (extracted)
+     - 0
+     - -7.7 at FF (extracted)
+     - 0
+     - 0 router markers
+     - 19,683 (cells 15,306, macros 4,377)
+     - 59.9%
+   * - eco-1
+     - timing repair on route-8, routing crashed
+     - 89,672
+     - 225.612 x 150.390
+     - 43.6
+     - 0
+     - -7.7 at FF
+     - not run
+     - not run
+     - not reported
+     - not reported
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -155,3 +254,10 @@ routing (route-1) and the detailed routing that was stopped (route-2). The
 figures from cts-2 on rest on the placement estimate or the global routes,
 since the block was never extracted. The DRC figure of route-2 is the
 router's own count at its last pass, not a sign-off check.
+
+This session's runs are recorded in ``cts-3.rst`` (the balanced tree) and
+``route-3.rst`` (route-3 to route-8 and eco-1), and the whole sign-off runs on
+route-8 in ``signoff-1.rst``. cts-3 to route-5 were built at commit 485b78f,
+cts-4 to route-8 at commits 007b637 and 62aeae9. Slack after route-8 comes
+from sign-off's extraction. The SRAMs' typical-only view still makes every
+slack figure an estimate.
