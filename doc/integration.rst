@@ -12,10 +12,9 @@ SCUTUM-ATTN specification gives the design.
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle sized for a starting utilization of 54%. From
-the first synthesis the die is 225.612 x 150.390 um (33,929.8 um2) and the
-core 223.452 x 148.230 um. The outline becomes fixed at RTL freeze, which has
-not been declared yet. Signals route on M1
+The outline is a 3:2 rectangle sized for a starting utilization of 54%. The
+die is 225.612 x 150.390 um (33,929.8 um2) and the core 223.452 x
+148.230 um. The outline is fixed with the RTL freeze. Signals route on M1
 to M7 inside the block, and M8 and M9 are left to the top.
 
 .. list-table::
@@ -127,11 +126,8 @@ Because the budgets count from the mean clock arrival at the registers, the
 block's insertion delay does not eat into them. You must balance it in the
 top, so that the mean arrival at the block's registers lines up with the
 clock at the neighbours' registers. The port registers are held close to the
-mean. The figures below come from the clock tree stage (run cts-2), with wires
-estimated from placement and one corner loaded at a time. They are estimates
-until the routed block is extracted. At SS the port registers lie 66.8 ps from
-the mean, beyond the 58.8 ps (5% of the period) that sign-off allows, so the
-tree still has to be balanced.
+mean. The figures below come from the sign-off run on the routed and
+extracted block (run signoff-3), one corner at a time.
 
 .. list-table:: Insertion delay and port-register skew
    :header-rows: 1
@@ -142,20 +138,32 @@ tree still has to be balanced.
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 364.5 ps
-     - 66.8 ps
+     - 355.8 ps
+     - 33.6 ps
+   * - ``core_clk``
+     - TT
+     - 263.6 ps
+     - 35.3 ps
    * - ``core_clk``
      - FF
-     - 214.1 ps
-     - 39.4 ps
+     - 211.6 ps
+     - 36.9 ps
    * - ``ring_clk``
      - SS
-     - 98.5 ps
-     - 5.9 ps (register skew)
+     - 85.0 ps
+     - 4.2 ps
+   * - ``ring_clk``
+     - TT
+     - 63.2 ps
+     - 4.1 ps
    * - ``ring_clk``
      - FF
-     - 57.0 ps
-     - 5.2 ps (register skew)
+     - 51.4 ps
+     - 4.2 ps
+
+The register skew of ``core_clk`` is 95.8 ps at SS, and the worst register
+clock-pin slew is 47.4 ps at TT. Inside the block, hold still misses by up
+to 7.7 ps at FF on 38 endpoints, which the block's open items list.
 
 Resets
 ------

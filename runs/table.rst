@@ -241,6 +241,39 @@ macro area, and utilization counts cells, taps and macros over the core.
      - not run
      - not reported
      - not reported
+   * - signoff-1
+     - whole sign-off on route-8, DEF after extraction
+     - 89,672
+     - 225.612 x 150.390
+     - 43.6
+     - 0
+     - -7.7 at FF
+     - 0
+     - routing 31,146 markers, DRC 24,511
+     - 19,683
+     - 59.9%
+   * - signoff-2
+     - whole sign-off, routing passed, stale GDS
+     - 89,672
+     - 225.612 x 150.390
+     - 43.6
+     - 0
+     - -7.7 at FF
+     - 0
+     - 0 router markers; GDS stale
+     - 19,683
+     - 59.9%
+   * - signoff-3
+     - whole sign-off, SIGNOFF OPEN
+     - 89,672
+     - 225.612 x 150.390
+     - 43.6
+     - 0
+     - -7.7 at FF, 38 endpoints
+     - 0
+     - 0 (DRC on 74 of 368 windows)
+     - 19,683
+     - 59.9%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
