@@ -22,9 +22,11 @@ The outline is final: die 225.612 x 150.390 um (33,929.8 um2), core
 
 The last `make signoff` run (signoff-3) ended in SIGNOFF OPEN: 26 checks
 passed, and slack and electrical failed on the items that stand in
-`signoff/pending` with their figures. The project's own checks passed on the final database
-(outline, SLVT share, floorplan, scan shift through all 16 chains,
-four-state reset).
+`signoff/pending` with their figures. The project's own checks passed on the
+final database (outline, SLVT share, floorplan, scan shift through all 16
+chains, four-state reset). That run rebuilt the block from scan stitching
+on; synthesis to placement came from the same scripts, unchanged since
+commit 8de589a, and were not run again.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -108,3 +110,8 @@ flow reads in place. Python 3 with pytest runs the model tests.
   engine enable is unknown for about 12 cycles in four-state simulation.
 - The register skew is 95.8 ps at SS. The tree is balanced by the mean of
   each clock-gate branch, not register by register.
+- `scripts/clock_tree_report.tcl` on the routed database reads less than
+  sign-off does (insertion 247.6 ps and worst clock-pin slew 22.7 ps at SS,
+  against sign-off's 355.8 ps and 47.4 ps at TT). It extracts in its own
+  session, and why its figures are lower was not traced, so the README and
+  the integration notes give sign-off's figures.
