@@ -225,7 +225,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view of the routed block into
-``build/flow/views``. Each corner and mode is written in an OpenROAD session
+``build/flow/views``, and ``make signoff`` builds them too (first built in
+run signoff-3). Each corner and mode is written in an OpenROAD session
 of its own, so the FF views carry only FF delays.
 
 .. list-table::

@@ -101,3 +101,9 @@ their LEF pins. LVS found no open in 105,818 nets and no short. The run
 wrote ``runs/signoff.csv`` (``--record``). The scan shift simulation passed
 on the final netlist: all 16 chains shifted with no mismatch, and the copy
 with two exchanged scan inputs in chain 3 failed with 98 mismatches.
+
+After the sign-off run, the same ``make signoff`` ran the outline, SLVT
+share and floorplan checks, the scan shift simulation, the four-state reset
+check (both passed, and each failed on its planted bad input), the clock
+tree report at SS, FF and TT, and ``make views``, and ended with exit status
+0. The views' own setup report at SS gives the same +43.6 ps as sign-off.
