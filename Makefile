@@ -11,6 +11,8 @@ export CORNERS ?= SS
 export RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))
 export GLOBAL_PLACE_TIMING ?= 1
 export PYTHON_EXE ?= python3
+# LANES for a trial synthesis; empty builds the RTL default
+export SYNTH_LANES ?=
 # Extra flags for the whole sign-off run, such as --record
 SIGNOFF_FLAGS ?=
 
@@ -48,25 +50,55 @@ gds: $(BUILD_DIR)/6_final.gds
 $(LOGS):
 	mkdir -p $@
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/platform.tcl | $(LOGS)
+# Content stamps
+# A stamp holds the checksums of a stage's own inputs and is rewritten only
+# when they change, so a fresh checkout, which dates every file anew, reruns
+# no stage whose inputs kept their content. Each stage also follows the
+# database of the stage before it.
+STAMPS := $(BUILD_DIR)/stamps
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo "settings $(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/platform.tcl
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_LANES)))
+$(eval $(call content_stamp,scan,flow/scan.tcl flow/setup.tcl flow/platform.tcl,))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl flow/setup.tcl,))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl flow/setup.tcl constraints/func.sdc,$(GLOBAL_PLACE_TIMING)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,stitch,flow/stitch.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,route,flow/route.tcl flow/setup.tcl,))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/setup.tcl constraints/func.sdc,$(ECO_REPAIR)))
+$(eval $(call content_stamp,gds,flow/gds.py,))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5 | $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	grep "Kept flops" $(LOGS)/1_synth.log
 
-$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_synth.v flow/scan.tcl flow/setup.tcl flow/platform.tcl | $(LOGS)
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS)/scan.md5 | $(LOGS)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
 	cat $(BUILD_DIR)/reports/synth_units.txt
 
-$(BUILD_DIR)/3_floorplan.odb: $(BUILD_DIR)/2_scan.odb flow/floorplan.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/3_floorplan.odb: $(BUILD_DIR)/2_scan.odb $(STAMPS)/floorplan.md5 | $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/3_floorplan.log
 	cat $(BUILD_DIR)/reports/floorplan.txt
 
-$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_floorplan.odb flow/pdn.tcl flow/setup.tcl | $(LOGS)
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_floorplan.odb $(STAMPS)/pdn.md5 | $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
 
-$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_pdn.odb flow/global_place.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_pdn.odb $(STAMPS)/global_place.md5 | $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global_place.log
 
-$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb flow/place.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(STAMPS)/place.md5 | $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/6_place.log
 	head -12 $(BUILD_DIR)/reports/6_place_timing.txt
 
@@ -76,28 +108,29 @@ $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb flow/place.tcl flow/se
 BOTH_CORNERS := CORNERS="SS FF"
 ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen timeout 10800 openroad -exit -no_init -threads $(NUM_CORES)
 
-$(BUILD_DIR)/7_stitch.odb: $(BUILD_DIR)/6_place.odb flow/stitch.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/7_stitch.odb: $(BUILD_DIR)/6_place.odb $(STAMPS)/stitch.md5 | $(LOGS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/7_stitch.log
 	tail -17 $(BUILD_DIR)/reports/scan_chains.txt
 
-$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_stitch.odb flow/cts.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_stitch.odb $(STAMPS)/cts.md5 | $(LOGS)
 	$(BOTH_CORNERS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log
 	head -9 $(BUILD_DIR)/reports/8_cts_timing.txt
 
-$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb flow/global_route.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/8_cts.odb $(STAMPS)/global_route.md5 | $(LOGS)
 	$(BOTH_CORNERS) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/9_global_route.log
 	head -9 $(BUILD_DIR)/reports/9_global_route_timing.txt
 
-$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb flow/route.tcl flow/setup.tcl | $(LOGS)
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb $(STAMPS)/route.md5 | $(LOGS)
 	$(ROUTE_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
-# ECO_REPAIR = 1 repairs timing on the routed block; its detailed routing
-# stopped with a segmentation fault in eco-1, so it is off by default.
-ECO_REPAIR ?= 0
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb flow/eco.tcl flow/setup.tcl constraints/func.sdc | $(LOGS)
+# ECO stage
+# Timing repair on the routed block, with incremental routing of the nets
+# that it touched. ECO_REPAIR = 0 copies the routed block unchanged.
+ECO_REPAIR ?= 1
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb $(STAMPS)/eco.md5 | $(LOGS)
 	ECO_REPAIR=$(ECO_REPAIR) $(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py | $(LOGS)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(STAMPS)/gds.md5 | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
 
 # Hand-off views

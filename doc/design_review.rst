@@ -187,5 +187,93 @@ into the plan as they stood. The drain captures its head's running sum when
 it starts, and after a core reset alone the north, west and east neighbours
 restart at a block or packet boundary.
 
+Change to 8 lanes
+-----------------
+
+The first synthesis at 16 lanes counted 89,672 cells against the
+requirements' figure of about 50,000, so the block was rebuilt at
+``LANES = 8`` (section Size of the specification). The changed sections of the
+specification (units and pipeline, lanes and steps, read bandwidth, stall and
+flow control, unit interfaces, floorplan and outline) were reviewed with the
+requirements alone, in the same way as the plan, at 8 lanes. R18 to R24 are
+its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - serious
+     - The changed sections gave no exception for the first block of a head,
+       so its rescale would read a stale or random accumulator word. A NaN
+       times 0 stays NaN, and a stale -2.0 gives -0 where +0 is expected.
+     - None needed in the design. The section Block sequence already makes
+       the first block ignore the old accumulator and sum (the operand is
+       replaced by -0 and alpha by +0). The finding came from the sections'
+       scope.
+     - ``arith``, ``heads`` (first blocks after heads whose sums overflow),
+       gate-level runs from random memory contents
+   * - R19
+     - moderate
+     - If the key unpacker took the next descriptor only at the end of a
+       block, the announcement and the query prefetch would start channel 0
+       of the next block three to ten cycles late, in every block.
+     - The specification states that the next descriptor is held in its own
+       register and announced as soon as that register is free, as the RTL
+       does.
+     - ``workload``, ``query`` (``block_cycles_over`` 0 at 8 lanes)
+   * - R20
+     - moderate
+     - A ready flop loaded in the cycle in which the reset input rises would
+       accept a beat that the reset then clears.
+     - None needed in the design. Both ready flops already include the
+       incoming reset in their next state, so neither is high in the first
+       cycle of its unit's reset.
+     - ``reset_core``, ``reset_min`` (beats in the cycles around each reset)
+   * - R21
+     - minor
+     - The read-bandwidth text allowed a payload request to lose three
+       arbitrations in a row, but earliest-need arbitration can make it lose
+       eight. The conclusion holds.
+     - The section Read bandwidth of the ingress buffer gives the bound of
+       eight grants and ten cycles against 16 cycles of read-ahead.
+     - ``workload`` with the R13 width pattern, ``block_cycles_over`` 0
+   * - R22
+     - minor
+     - The value unpacker's lead over the key unpacker is not held at half a
+       block. It settles where the first blocks after a restart put it, 62
+       cycles or more, and the pool text assumed the north rate where the
+       freeing rate applies.
+     - The specification gives the lead as a range and shows that the pool
+       holds for leads of 62 to about 195 cycles.
+     - ``workload`` (idle stops and restarts), ``block_cycles_over`` 0
+   * - R23
+     - minor
+     - The worst case counted 12 header beats where 160 channels of 12-bit
+       headers for two unpackers make 15.
+     - Corrected. The port is busy in 175 of 320 cycles at 8 lanes, and the
+       16-lane case keeps its eight payload beats of read-ahead.
+     - ``workload`` with the R13 width pattern at both LANES values
+   * - R24
+     - minor
+     - The text called ``value_write`` the only combinational interface
+       signal, but the tables list several more.
+     - The section Unit interfaces lists every combinational signal.
+     - none (text)
+
+The review also found sound, with its own figures, the north and read-port
+loads at 7-bit and 8-bit averages, the pool and its descriptor queues, the
+read-ahead depths, the value SRAM hand-over, the block credits, the
+probability double buffer, a stall in every cycle of a block including
+between the steps of a channel, the accumulator phases and drain order, the
+query store's read slot, a restart after an idle stop and a reset in
+mid-block. It could not check the macro row across the north edge, because
+the macro sizes were not in the sections it had.
+
 A later change to the architecture is reviewed in the same way, and its
-findings are added to this table.
+findings are added to a table of its own.

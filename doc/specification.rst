@@ -21,13 +21,18 @@ maximum, running sum and 128 FP32 accumulators, and after the head's last block
 it divides each accumulator by the running sum and sends the 128 results as
 32 beats of four BF16 values on the east port.
 
-At 16 lanes every unit works on one block for 128 cycles, so a block of 16
-tokens is processed every 128 cycles. A key block at an average residual width
-of 7 bits is 63 beats with its descriptor and headers, so the key and value
-blocks of one block need 126 north beats, which fit the 128 cycles.
+The block is built with ``LANES = 8``. Every unit that works at the block
+rate handles one step of eight tokens a cycle, so a channel takes two cycles
+and a block of 16 tokens is processed every 256 cycles. A key block at an
+average residual width of 7 bits is 63 beats with its descriptor and headers,
+so the key and value blocks of one block need 126 north beats in those 256
+cycles, and the north port runs at about half its rate.
 
-Only ``LANES = 16`` is implemented. The top level rejects any other value at
-elaboration.
+``LANES = 16`` is also supported, with one step of 16 tokens a cycle and a
+block every 128 cycles. The top level rejects any other value at elaboration.
+The ports, formats, memories, arithmetic and outputs are the same at both
+values. The section Lanes and steps gives the rule that every unit follows,
+and the section Size explains the choice of 8.
 
 Data formats
 ------------
@@ -224,21 +229,22 @@ Units
      - north registers, descriptor parsing and queues, 64-entry buffer in four
        64x64 1R1W SRAMs with its free list and index queues, read arbiter
    * - ``key_unpack``
-     - read-ahead, header window, running sum of widths, 128-bit field
-       shifter, 16 residual extractors, base add and saturation
+     - read-ahead, header window, running sum of widths, field shifter of
+       8 x ``LANES`` bits, ``LANES`` residual extractors, base add and
+       saturation
    * - ``value_unpack``
-     - the same for values, writing one 128-bit channel word a cycle into the
-       filling value SRAM
+     - the same for values, writing one 128-bit channel word a channel into
+       the filling value SRAM
    * - ``query_store``
      - west registers, slot table, 256x32 query SRAM, element stream
    * - ``score_array``
-     - 16 INT8 multiply-accumulate lanes with INT23 sums
+     - ``LANES`` INT8 multipliers, each with one INT23 accumulator a step
    * - ``softmax``
      - FP32 scale, block and running maximum, exp2 table and interpolation,
        probabilities, running sum, alpha
    * - ``weighted_sum``
-     - two 256x128 value SRAMs, 16-term dot product, FP32 rescale-and-add,
-       128x64 accumulator SRAM
+     - two 256x128 value SRAMs, dot product of ``LANES`` terms a cycle, FP32
+       rescale-and-add, 128x64 accumulator SRAM
    * - ``output_stage``
      - drain of a head, FP32 by FP32 divide to BF16, one a cycle, output FIFO
        and east registers
@@ -247,12 +253,47 @@ Units
    * - ``config_ring``
      - ring hop, ring registers, clock-domain crossings
 
+Lanes and steps
+---------------
+
+A block has 128 channels of 16 tokens. Each unit that works at the block rate
+splits a channel into S = 16 / ``LANES`` steps (two at 8 lanes, one at 16) and
+handles one step a cycle, so a block takes B = 128 x S cycles (256 at 8
+lanes). Step s of channel c covers tokens 8s to 8s + 7 at 8 lanes, and lane
+l works on token ``LANES`` x s + l.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - work in one step
+   * - key and value unpackers
+     - ``LANES`` residuals of one channel, from a field of 8 x ``LANES`` bits
+   * - score array
+     - ``LANES`` INT8 products, each added into the accumulator of its token
+   * - value unpacker, write side
+     - one 128-bit channel word written into the value SRAM at the channel's
+       last step
+   * - weighted sum
+     - a dot product of ``LANES`` terms; at 8 lanes one FP32 multiplier
+       forms acc[c] x alpha at step 0 and fp32(dot) x v_b at step 1, and the
+       FP32 adder runs at step 1
+   * - query element stream
+     - the channel's element, held for its S steps
+
+The unpackers count their running sum of widths in units of ``LANES`` bits.
+Step s of channel c starts at unit S x W(c) + s x w(c), where W(c) is the sum
+of the widths of channels 0 to c-1 and w(c) the channel's width as sent, so
+the sum advances by w(c) at every step. A beat is 256 / ``LANES`` units (32
+at 8 lanes), and the field shifter selects one of those positions one-hot from
+a register. The header of a channel is taken at its last step.
+
 Pipeline and timing per block
 -----------------------------
 
-Times below are in cycles of ``core_clk`` at 16 lanes, for block *b* whose
-key unpacker issues channel 0 at cycle T(b). With enough input data and no
-stall, T(b+1) = T(b) + 128.
+Times below are in cycles of ``core_clk`` for block *b* whose key unpacker
+issues the first step of channel 0 at cycle T(b). With enough input data and
+no stall, T(b+1) = T(b) + B, where B is 256 at 8 lanes and 128 at 16 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -261,30 +302,37 @@ stall, T(b+1) = T(b) + 128.
      - work on block b
      - cycles
    * - key unpacker
-     - issues channel c with its query element
-     - T(b) + c
+     - issues step s of channel c with its query element
+     - T(b) + S c + s
    * - score array
-     - accumulates channel c, hands the 16 scores over after channel 127
-     - about T(b) + 128 + 6
+     - accumulates each step, hands the 16 scores over after the last step
+       of channel 127
+     - about T(b) + B + 6
    * - softmax
      - probabilities and alpha of block b ready
      - at most 56 cycles after the scores
    * - value unpacker
      - writes channel c into value SRAM b mod 2
-     - T(b) + 64 + c
+     - T(b) + L + S c
    * - weighted sum
-     - reads channel c from value SRAM b mod 2, accumulates it
-     - T(b) + 192 + c
+     - reads channel c from value SRAM b mod 2 at its step 0, accumulates it
+     - T(b) + B + max(62, L) + S c
    * - output stage
      - drains the head after the last block's last write, one channel a cycle
      - 128 cycles a head
 
 The value unpacker starts block b as soon as the weighted sum has read
-channel 127 of block b-2 from the same SRAM, and the weighted sum starts
-block b as soon as the value unpacker has written channel 127 of block b. A
-value SRAM has one port, so its reads and writes never overlap, and both SRAMs
-are busy in every cycle at full rate. The value unpacker therefore fills its
-pipeline before the SRAM is free and holds it there (priming).
+channel 127 of block b-2 from the same SRAM, so its lead L over the key
+unpacker is not fixed. It follows L(b+2) = max(L(b), 62), where 62 cycles
+are the score hand-over and the softmax's latency, and stays where the first
+blocks after a reset or an idle stop set it, between about 62 and 128 cycles
+at 8 lanes. The weighted sum starts block b as soon as the value unpacker
+has written channel 127 of block b and the probabilities of block b are
+ready. A
+value SRAM has one port, so its reads and writes never overlap. At 8 lanes
+each SRAM is used in every second cycle of its block. The value unpacker fills
+its pipeline before the SRAM is free and holds it there (priming), so that
+the first write follows the last read with no bubble.
 
 The key unpacker may start a block only while fewer than three blocks have
 been started by it and not yet finished by the weighted sum (block credits).
@@ -295,17 +343,28 @@ Read bandwidth of the ingress buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer has one read port of one beat a cycle, shared by the two
-unpackers. A channel of width 8 is 128 bits, so an unpacker on 8-bit channels
-needs half a beat a cycle, and both together need the whole port. Headers add
-six beats a block for each unpacker. Widths that average 7 bits can still
-place long stretches of 8-bit channels in both unpackers at once. In the worst
-such case (112 channels of width 8 and 16 of width 0 in every block, the
-zero-width channels at the start of one block and at the end of the next),
-both unpackers need 160 payload beats and 12 header beats in 160 cycles, so
-they must enter the stretch with at least 12 beats read ahead. Each unpacker
-therefore holds up to eight payload beats and two header beats ahead of its
-window, 20 beats in all. The arbiter serves the request whose need is
-earliest.
+unpackers. A channel of width 8 is 128 bits. At 8 lanes it takes two cycles,
+so an unpacker on 8-bit channels needs a quarter of a beat a cycle, and both
+together need half the port. Headers add six beats a block for each
+unpacker. Widths that average 7 bits can still place long stretches of 8-bit
+channels in both unpackers at once. In the worst such case (112 channels of
+width 8 and 16 of width 0 in every block, the zero-width channels at the
+start of one block and at the end of the next), both unpackers need 160
+payload beats and 15 header beats in 320 cycles, so the port is busy in 175
+of them and never falls behind.
+
+The read-ahead therefore only has to cover the time from a request to the
+window. A request returns its word in the next cycle and the word can enter
+the window one cycle later. Under earliest-need arbitration a payload request
+can lose to at most eight grants of the other three requesters (two header
+beats, four payload beats and two header beats again), so a beat arrives at
+most ten cycles after a place frees. Four payload beats ahead cover 16
+cycles at a beat every four cycles, so PAYLOAD_AHEAD is 4 at 8 lanes. At 16
+lanes the same worst case needs 160 payload beats and 15 header beats (160
+channels of 12-bit headers for each unpacker) in 160 cycles, so the
+unpackers must enter the stretch with 15 beats read ahead, and PAYLOAD_AHEAD
+is 8. The arbiter serves the request whose need
+is earliest, counted in cycles at 2 S cycles a payload beat.
 
 Stall and flow control
 ----------------------
@@ -317,6 +376,10 @@ loaded from the same next-state signal, and in the next cycle it holds every
 pipeline register and every pipeline clock-gate enable. One beat can still
 enter the FIFO in the cycle in which the next state rises, and none after,
 so the FIFO never overflows.
+
+At 8 lanes the stall can rise between the two steps of a channel. The steps
+then wait in their stages, and the channel resumes with its second step in
+the cycle after the stall falls. A unit never restarts a channel.
 
 The following are not stalled: the ingress buffer write side with its free
 list and ``kv_ready``, the query loader with ``query_ready``, the output FIFO
@@ -371,21 +434,31 @@ accepted at the end of cycle n. A beat accepted at the end of cycle n+1 needs
 a third. So ``kv_ready`` for cycle n+1 is high when F(n) is at least 3, and
 likewise for the descriptor queues. Freed entries are not counted in advance.
 
-With the free list at 64 entries and block pairs at a 7-bit average, the
-pool holds about one block pair ahead of the unpackers, which is what the key
-unpacker's 64-cycle lead over the value unpacker needs.
+The key unpacker leads the value unpacker by L cycles (section Pipeline and
+timing per block), and the stream sends all of value block b before key block
+b+1. At a 7-bit average each unpacker frees a 63-beat block over 256 cycles,
+about a quarter of a beat a cycle, so with the pool full new beats arrive at
+about half a beat a cycle. At L = 128, when the value unpacker starts block
+b, about 32 beats of key block b are still in the pool, and value block b has
+arrived in full some 68 cycles later. Key block b+1 then has about 60 cycles
+to arrive, about 30 beats, before the key unpacker needs it at a quarter of a
+beat a cycle. Worked the same way, the 64 entries keep both unpackers fed for
+any L from 62 to about 195 cycles at 8-bit widths and to about 223 at 7-bit
+widths.
 
 Query store
 ~~~~~~~~~~~
 
-The query SRAM has one port. The element stream reads one word in every
-fourth cycle (a fixed read slot, counted by a phase that advances only while
-the stall is low), and in any other cycle in which the loader does not write.
+The query SRAM has one port. A word holds four elements, and each element
+serves S steps, so the element stream needs one word in 4 S cycles. It reads
+one word in every eighth cycle at 8 lanes (every fourth at 16), in a fixed
+read slot counted by a phase that advances only while the stall is low, and
+in any other cycle in which the loader does not write.
 The loader writes only outside the fixed read slot, except while the stall is
 high, when no read is issued and the loader may use every cycle. It has a
 one-word holding register, because ``query_ready`` is registered. A query load therefore never
 delays a block, and a block never delays a load by more than one cycle in
-four.
+4 S.
 
 Each slot is empty, ready or in use. A load waits (``query_ready`` low after
 its descriptor word) until its slot is empty, writes the 32 words and makes
@@ -398,8 +471,10 @@ Query loads must arrive in the order of the heads that use them. A load
 waiting for its slot holds back every later west word, so a load sent ahead of
 an earlier head's load can deadlock the block.
 
-The key unpacker announces each key block's slot and first flag to the query
-store as soon as it takes the block's descriptor, and the query store prefetches
+The key unpacker holds the next block's descriptor in a register of its own
+while it works on the current block, and takes it from the queue as soon as
+that register is free. It announces each key block's slot and first flag to
+the query store as soon as it takes the block's descriptor, and the query store prefetches
 the elements of the announced blocks in order into a buffer of four words.
 
 Accumulator and drain
@@ -407,16 +482,20 @@ Accumulator and drain
 
 The accumulator SRAM holds two heads. A word is {acc[2k+1], acc[2k]} of one
 head at address {half, k}, and head h of the stream uses half h mod 2. The
-weighted sum reads in cycles of phase 0 and writes one half-word per cycle
-through the write mask. The drain reads the other half in cycles of phase 1.
-The phase toggles only while the stall is low.
+weighted sum reads word k once, in a cycle of phase 0 while channel 2k is in
+its read stage, and writes one half-word per channel through the write mask.
+The drain reads the other half in cycles of phase 1. The phase toggles only
+while the stall is low. At 8 lanes channel 2k spends two cycles in the read
+stage, exactly one of them in phase 0; at 16 lanes the channel pair 2k, 2k+1
+does.
 
 When the weighted sum has written the last channel of a head's last block, it
 hands the head to the output stage with the head's running sum *l*. The drain
 captures *l* at that point, because a head of one block updates the other
 half's *l* before the drain ends. The weighted sum starts the first block of a
 head in a half only when no head of that half is still waiting for its drain
-to start. Both proceed at one channel a cycle and the drain starts first, so
+to start. The drain reads one channel a cycle on average, at least as fast
+as the weighted sum writes (one channel in S cycles), and it starts first, so
 the drain of channel c always comes before the next head writes channel c.
 
 Unit interfaces
@@ -426,8 +505,11 @@ Every core unit has the inputs ``clk`` (``core_clk``), ``reset_in`` (the
 synchronized core reset, active high), ``stall_next`` and ``scan_en``. It
 registers ``reset_in`` and ``stall_next`` into its own ``reset`` and ``stall``
 registers, marked to be kept, and uses those. All signals between units are
-driven from registers unless the table says otherwise. A pulse is high for one
-cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
+driven from registers except these, which are combinational within the
+cycle: the read requests, urgencies and grants of the ingress buffer,
+``read_data``, ``element_take``, ``value_write``, ``drain_read`` with
+``drain_address``, ``accumulator_data`` and ``stall_next``. A pulse is high
+for one cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
 
 .. list-table:: ``kv_ingress`` to the unpackers (prefix ``key_`` or ``value_``)
    :header-rows: 1
@@ -471,13 +553,16 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
    * - signal
      - meaning
    * - ``key_valid``
-     - one channel this cycle
-   * - ``key_elements[127:0]``
-     - decoded elements of the channel for tokens 0 to 15
+     - one step this cycle
+   * - ``key_step``
+     - the step number s (always 0 at 16 lanes)
+   * - ``key_elements[8*LANES-1:0]``
+     - decoded elements of tokens ``LANES`` x s to ``LANES`` x s +
+       ``LANES`` - 1, lane l in bits 8l+7 to 8l
    * - ``key_query[7:0]``
-     - the query element of the same channel
+     - the query element of the channel, the same at every step
    * - ``key_first_channel``, ``key_last_channel``
-     - channel 0, channel 127
+     - channel 0, channel 127, at every step of the channel
    * - ``key_block_scale[31:0]``, ``key_block_tokens[4:0]``,
        ``key_block_first``, ``key_block_last``, ``key_block_slot[2:0]``
      - the block's descriptor, steady from channel 0 to channel 127
@@ -499,7 +584,8 @@ cycle. Multi-bit lane data put token t in bits 8t+7 to 8t.
      - the next query element of the announced blocks, in order
    * - ``element_take``
      - in
-     - the key unpacker issues the channel of this element (combinational)
+     - the key unpacker issues the last step of the channel of this element
+       (combinational)
    * - ``release_valid``, ``release_slot[2:0]`` (from ``score_array``)
      - in
      - the head on this slot has finished its last block (pulse)
@@ -544,7 +630,8 @@ because of the block credits and the softmax's latency of at most 56 cycles.
      - meaning
    * - ``value_write``
      - out
-     - write this channel word into the filling value SRAM in this cycle
+     - write this channel word into the filling value SRAM in this cycle,
+       once per channel at its last step
    * - ``value_write_channel[6:0]``, ``value_write_data[127:0]``
      - out
      - channel and its 16 decoded elements
@@ -555,10 +642,10 @@ because of the block credits and the softmax's latency of at most 56 cycles.
      - in
      - value SRAM x may be filled, and block b uses SRAM b mod 2
 
-A write is issued only while the stall is low. ``value_write`` is the one
-interface signal that is not a register output: it is the write stage's valid
-bit gated by ``value_buffer_empty`` and the stall, so that the write of
-channel 0 follows the weighted sum's last read of the SRAM with no bubble.
+A write is issued only while the stall is low. ``value_write`` is not a
+register output. It is the write stage's valid bit gated by
+``value_buffer_empty`` and the stall, so that the write of channel 0 follows
+the weighted sum's last read of the SRAM with no bubble.
 ``value_buffer_empty[x]`` is a register that rises in the cycle after the read
 of channel 127 from SRAM x and falls after the write of channel 127 into it.
 
@@ -790,7 +877,7 @@ The floorplan follows the data flow from the north stream to the east output.
    |  [IB0|IB1]   [IB2|IB3]                | 256x128| product | 256x128|FP| 128x64|
    |  key_unpack     value_unpack -------> | MY     | >=18 um | R0     |32| pins W|
    | QS                                    | pins E |         | pins W |  +-------+
-   |256x32  score_array (16 lanes)         +--------+         +--------+ divider  |
+   |256x32  score_array (8 lanes)          +--------+         +--------+ divider  |
    | pins E  softmax      engine_control        (rows only below the     out FIFO | east:
    |                                             value SRAMs)                     | out pins
    +---------------------------------------------------------------------------+
@@ -803,31 +890,11 @@ The size derived from the first synthesis is in the section Outline below.
 Outline
 ~~~~~~~
 
-The first synthesis of the whole RTL at 16 lanes gave 89,672 cells. With
-every flip-flop swapped for its SDFH scan flop the cells take 13,503.5 um2,
-and the eight macros take 4,377.3 um2. At 54% the core must hold
-17,880.8 / 0.54 = 33,112.6 um2. A 3:2 die with a margin of 1.08 um on every
-side (a whole number of rows and sites, so both edges stay on the grid) then
-gives the outline below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - width (um)
-     - height (um)
-     - area (um2)
-   * - die
-     - 225.612
-     - 150.390
-     - 33,929.8
-   * - core
-     - 223.452
-     - 148.230
-     - 33,122.3
-
-The starting utilization is 53.98%. The outline is 27% wider than the plan's
-estimate of 178 x 119 um, because the netlist holds 1.6 times the planned
-cells. The weighted sum (27,588 cells) and the two unpackers (11,691 and
-11,343 cells, of which 3,891 and 3,840 flip-flops hold the read-ahead and
-window beats) account for most of the difference.
+The outline is derived from the synthesis at the built value of ``LANES``.
+With every flip-flop swapped for its SDFH scan flop, the cells and the eight
+macros (4,377.3 um2) are divided by 0.54, and a 3:2 die with a margin of 1.08
+um on every side, on whole rows and sites, holds that core. At 8 lanes the
+first estimate was about 60,000 cells and a core of about 190 x 127 um, which
+leaves room for a value SRAM (84 um) with its halos in every column, and for
+the accumulator (33.6 um) east of VB at the north edge. The figures from the
+synthesis follow in the section Size.

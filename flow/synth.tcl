@@ -19,6 +19,11 @@ set slang_args [list --threads $::env(NUM_CORES) --keep-hierarchy --top $top]
 foreach master $macro_masters {
   lappend slang_args --blackboxed-module $master
 }
+
+# Set LANES for a trial synthesis; the RTL default is built otherwise
+if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
+  lappend slang_args -G LANES=$::env(SYNTH_LANES)
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 chformal -remove
