@@ -145,8 +145,9 @@ views: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/scutum_attn.gds
 	ls -l $(BUILD_DIR)/views
 
-# Picture of the routed block for the README (runs/layout.png)
-picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+# Pictures of the routed block for the README (runs/layout.png) and of its
+# floorplan with the cells coloured by unit (runs/floorplan.png)
+picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl flow/floorplan_picture.py
 	$(CHECK) flow/picture.tcl
 
 # Routed timing and clock tree figures at SS and FF, one corner a session
@@ -188,6 +189,9 @@ check-scripts: $(PLACED) | $(LOGS)
 	test $$(grep -c -E "FAIL (outline|scan flops|value SRAM pins|pin sides|layers in the design)" $(LOGS)/bad_check_floorplan.log) -eq 5
 	! python3 scripts/check_vt_share.py tests/cases/slvt_heavy.v > $(LOGS)/bad_vt.log 2>&1
 	grep "FAIL SLVT" $(LOGS)/bad_vt.log
+	ODB=$(PLACED) BAD=$(BUILD_DIR)/bad/stall.odb $(CHECK) tests/cases/bad_stall.tcl > $(LOGS)/bad_stall_build.log 2>&1
+	! ODB=$(BUILD_DIR)/bad/stall.odb $(CHECK) scripts/check_stall.tcl > $(LOGS)/bad_stall.log 2>&1
+	grep "FAIL gate u_score_array/u_product_gate/u_icg" $(LOGS)/bad_stall.log
 	@echo "check-scripts: every check failed on its faulty input"
 
 # Test command
@@ -247,6 +251,20 @@ check-four-state:
 	grep "out_valid is x" $(FOUR_STATE_DIR)/bad.log
 	@echo "check-four-state: the RTL passed, and the copy without the FIFO count reset failed"
 
+# Global stall check
+# Every pipeline clock gate must follow its unit's stall register. The first
+# run must fail, on a copy of the database in which the score array's product
+# gate has its enable tied high.
+.PHONY: check-stall
+STALL_ODB ?= $(BUILD_DIR)/6_final.odb
+STALL_DIR := build/checks/stall
+check-stall: $(STALL_ODB)
+	mkdir -p $(STALL_DIR)
+	ODB=$(STALL_ODB) BAD=$(STALL_DIR)/tied.odb $(CHECK) tests/cases/bad_stall.tcl > $(STALL_DIR)/tied_build.log 2>&1
+	! ODB=$(STALL_DIR)/tied.odb BUILD_DIR=$(STALL_DIR) $(CHECK) scripts/check_stall.tcl > $(STALL_DIR)/tied.log 2>&1
+	grep "FAIL gate u_score_array/u_product_gate/u_icg" $(STALL_DIR)/tied.log
+	ODB=$(STALL_ODB) $(CHECK) scripts/check_stall.tcl 2>&1 | tee $(STALL_DIR)/stall.log
+
 # Whole sign-off
 # Rebuilds the block to GDS, runs the sign-off command and then every own
 # check, and fails at the end if any of them failed.
@@ -254,7 +272,7 @@ check-four-state:
 signoff: gds
 	status=0; \
 	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in checks check-scan check-four-state clock-tree-report views; do \
+	for target in checks check-scan check-four-state check-stall clock-tree-report views picture; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

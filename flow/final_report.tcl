@@ -16,6 +16,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final_$corner.spef
 
+# Time with the extracted wires
+# Extraction alone leaves the estimate in use, so the SPEF is read back.
+read_spef $build/6_final_$corner.spef
+
 # Report setup, hold and the electrical limits
 report_timing_summary $reports/6_final_timing_$corner.txt
 utl::redirectFileBegin $reports/6_final_checks_$corner.txt

@@ -9,3 +9,8 @@ save_image -resolution 0.45 \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
   runs/layout.png
+
+# Save the floorplan by unit beside it
+set ::env(ODB) $::env(BUILD_DIR)/6_final.odb
+set ::env(PICTURE) runs/floorplan.png
+exec >@stdout 2>@stderr openroad -python -exit [file dirname [info script]]/floorplan_picture.py
