@@ -887,14 +887,43 @@ The outline is a 3:2 rectangle sized for 54% utilization, counted as the
 synthesized cells with scan flip-flops plus the macros over the core area.
 The size derived from the first synthesis is in the section Outline below.
 
+Size
+~~~~
+
+``LANES`` was set from a trial synthesis of both values with the same script
+and settings. The whole RTL gave 89,989 cells at 16 lanes and 73,269 at 8
+lanes, so the block is built at 8 lanes, the value nearer the requirements'
+figure of about 50,000 cells. The planned size of the block is therefore
+73,269 synthesized cells (9,888.0 um2 before scan). The units that do not
+scale with the lanes (ingress, softmax, output stage) hold 27,824 cells at
+both values, about twice the plan's estimate for them. The count of every
+unit at both values is in the run record synth-2.
+
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesis at the built value of ``LANES``.
-With every flip-flop swapped for its SDFH scan flop, the cells and the eight
-macros (4,377.3 um2) are divided by 0.54, and a 3:2 die with a margin of 1.08
-um on every side, on whole rows and sites, holds that core. At 8 lanes the
-first estimate was about 60,000 cells and a core of about 190 x 127 um, which
-leaves room for a value SRAM (84 um) with its halos in every column, and for
-the accumulator (33.6 um) east of VB at the north edge. The figures from the
-synthesis follow in the section Size.
+With every flip-flop swapped for its SDFH scan flop the 8-lane cells take
+10,851.8 um2, and the eight macros take 4,377.3 um2. At 54% the core must
+hold 15,229.1 / 0.54 = 28,202.0 um2. A 3:2 die with a margin of 1.08 um on
+every side (a whole number of rows and sites, so both edges stay on the
+grid) then gives the outline below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 208.602
+     - 139.050
+     - 29,006.1
+   * - core
+     - 206.442
+     - 136.890
+     - 28,259.8
+
+The starting utilization is 53.89%. A value SRAM (84 um) with its halos
+leaves about 50 um of rows below it, and the accumulator stands east of VB
+at the north edge, as in the plan.

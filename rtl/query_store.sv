@@ -1,5 +1,7 @@
 // Query store
-module query_store (
+module query_store #(
+  parameter int LANES = 16
+) (
   input  logic        clk,
   input  logic        reset_in,
   input  logic        stall_next,
@@ -22,6 +24,8 @@ module query_store (
   input  logic        release_valid,
   input  logic [2:0]  release_slot
 );
+
+  localparam int PhaseBits = $clog2(64 / LANES);
 
   localparam logic [1:0] SlotEmpty = 2'd0;
   localparam logic [1:0] SlotReady = 2'd1;
@@ -72,7 +76,7 @@ module query_store (
   // Element stream
   logic        stream_clk;
   logic        buffer_clk;
-  logic [1:0]  phase;
+  logic [PhaseBits-1:0] phase;
   logic        read_cycle;
   logic        block_active;
   logic [2:0]  block_slot;
@@ -100,8 +104,9 @@ module query_store (
     stall <= stall_next;
   end
 
-  // Reserve one cycle in four for reads, counting only cycles without stall
-  assign read_cycle = (phase == 2'd0) && !stall;
+  // Reserve one cycle in 64/LANES for reads, counting only cycles without
+  // stall, which is one read for every four channels
+  assign read_cycle = (phase == '0) && !stall;
 
   // Pick the oldest loader word
   assign head_valid = holding_valid || west_valid;
@@ -262,11 +267,11 @@ module query_store (
 
   always_ff @(posedge stream_clk) begin
     if (reset) begin
-      phase <= 2'd0;
+      phase <= '0;
       block_active <= 1'b0;
       read_word <= 5'd0;
     end else begin
-      phase <= phase + 2'd1;
+      phase <= phase + PhaseBits'(1);
       if (read_issue) begin
         block_active <= (read_word != 5'd31);
         read_word <= read_word + 5'd1;
@@ -344,5 +349,14 @@ module query_store (
       element <= buffer_word[buffer_read_pointer][8 * byte_select +: 8];
     end
   end
+
+  // Check the stall hold
+  // The property uses $past, because the synthesis frontend reads no
+  // implication or $stable.
+  logic [PhaseBits+19:0] held;
+
+  assign held = {phase, block_active, block_slot, read_word, element_valid, byte_select, element};
+
+  element_stream_held : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held) == held));
 
 endmodule

@@ -1,12 +1,15 @@
 // Score array
-module score_array (
+module score_array #(
+  parameter int LANES = 16
+) (
   input  logic         clk,
   input  logic         reset_in,
   input  logic         stall_next,
   input  logic         scan_en,
 
   input  logic         key_valid,
-  input  logic [127:0] key_elements,
+  input  logic [8*LANES-1:0] key_elements,
+  input  logic         key_step,
   input  logic [7:0]   key_query,
   input  logic         key_first_channel,
   input  logic         key_last_channel,
@@ -27,7 +30,7 @@ module score_array (
   output logic [2:0]   release_slot
 );
 
-  localparam int Lanes = 16;
+  localparam int STEPS = 16 / LANES;
 
   (* keep *) logic reset;
   (* keep *) logic stall;
@@ -35,12 +38,13 @@ module score_array (
   logic         control_clk;
   logic         input_clk;
   logic         product_clk;
-  logic         accumulate_clk;
+  logic [STEPS-1:0] accumulate_clk;
   logic         output_clk;
 
   logic         input_valid;
-  logic [127:0] input_elements;
+  logic [8*LANES-1:0] input_elements;
   logic [7:0]   input_query;
+  logic         input_step;
   logic         input_first;
   logic         input_last;
   logic [31:0]  block_scale;
@@ -50,10 +54,11 @@ module score_array (
   logic [2:0]   block_slot;
 
   logic         product_valid;
+  logic         product_step;
   logic         product_first;
   logic         product_last;
 
-  logic [22:0]  lane_total [Lanes];
+  logic [STEPS-1:0][22:0] lane_totals [LANES];
   logic         scores_done;
   logic         score_pending;
   logic         release_pending;
@@ -87,12 +92,15 @@ module score_array (
     .gated_clk   (product_clk)
   );
 
-  clock_gate u_accumulate_gate (
-    .clk         (clk),
-    .enable      (!stall && product_valid),
-    .test_enable (scan_en),
-    .gated_clk   (accumulate_clk)
-  );
+  // Gate one accumulator group per step
+  for (genvar s = 0; s < STEPS; s++) begin : g_accumulate_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!stall && product_valid && (product_step == 1'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (accumulate_clk[s])
+    );
+  end
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -117,6 +125,7 @@ module score_array (
   always_ff @(posedge input_clk) begin
     input_elements <= key_elements;
     input_query <= key_query;
+    input_step <= (STEPS == 1) ? 1'b0 : key_step;
     input_first <= key_first_channel;
     input_last <= key_last_channel;
   end
@@ -134,28 +143,35 @@ module score_array (
 
   // Carry the channel flags
   always_ff @(posedge product_clk) begin
+    product_step <= input_step;
     product_first <= input_first;
     product_last <= input_last;
   end
 
   // Multiply and accumulate in each lane
-  for (genvar lane = 0; lane < Lanes; lane++) begin : g_lane
-    score_lane u_lane (
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    score_lane #(
+      .STEPS (STEPS)
+    ) u_lane (
       .product_clk    (product_clk),
       .accumulate_clk (accumulate_clk),
       .key            (input_elements[8 * lane +: 8]),
       .query          (input_query),
+      .step           (product_step),
       .first_channel  (product_first),
-      .total          (lane_total[lane])
+      .totals         (lane_totals[lane])
     );
   end
 
-  // Hand over the scores after channel 127
-  assign scores_done = !stall && product_valid && product_last;
+  // Hand over the scores after the last step of channel 127. Lane l of step s
+  // holds token s * LANES + l.
+  assign scores_done = !stall && product_valid && product_last && (product_step == 1'(STEPS - 1));
 
   always_ff @(posedge output_clk) begin
-    for (int lane = 0; lane < Lanes; lane++) begin
-      scores[23 * lane +: 23] <= lane_total[lane];
+    for (int s = 0; s < STEPS; s++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        scores[23 * (s * LANES + lane) +: 23] <= lane_totals[lane][s];
+      end
     end
     score_scale <= block_scale;
     score_tokens <= block_tokens;
@@ -181,5 +197,15 @@ module score_array (
       release_pending <= (release_event || release_pending) && stall_next;
     end
   end
+
+  // Check that a stall holds the stages. The property is written with
+  // $past, because the synthesis frontend reads no implication.
+  logic [8*LANES+57:0] held_registers;
+
+  assign held_registers = {input_valid, product_valid, input_elements, input_query, input_step, input_first, input_last,
+                           block_scale, block_tokens, block_first, block_last, block_slot,
+                           product_step, product_first, product_last};
+
+  stall_holds_stages : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held_registers) == held_registers));
 
 endmodule

@@ -1,6 +1,6 @@
 // SCUTUM-ATTN decode attention engine
 module scutum_attn #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -29,10 +29,10 @@ module scutum_attn #(
   output logic [15:0]  scan_out
 );
 
-  // Only 16 lanes are implemented. Any other value declares an array of
-  // negative size, which stops elaboration.
-  if (LANES != 16) begin : g_lanes_unsupported
-    logic lanes_must_be_16 [-1];
+  // Accept 8 or 16 lanes. Any other value declares an array of negative
+  // size, which stops elaboration.
+  if (LANES != 8 && LANES != 16) begin : g_lanes_unsupported
+    logic lanes_must_be_8_or_16 [-1];
   end
 
   // Resets
@@ -91,25 +91,26 @@ module scutum_attn #(
   logic         read_returning;
 
   // Key unpacker, query store and score array
-  logic         key_valid;
-  logic [127:0] key_elements;
-  logic [7:0]   key_query;
-  logic         key_first_channel;
-  logic         key_last_channel;
-  logic [31:0]  key_block_scale;
-  logic [4:0]   key_block_tokens;
-  logic         key_block_first;
-  logic         key_block_last;
-  logic [2:0]   key_block_slot;
-  logic         announce_ready;
-  logic         announce;
-  logic [2:0]   announce_slot;
-  logic         announce_first;
-  logic         element_valid;
-  logic [7:0]   element;
-  logic         element_take;
-  logic         release_valid;
-  logic [2:0]   release_slot;
+  logic               key_valid;
+  logic [8*LANES-1:0] key_elements;
+  logic               key_step;
+  logic [7:0]         key_query;
+  logic               key_first_channel;
+  logic               key_last_channel;
+  logic [31:0]        key_block_scale;
+  logic [4:0]         key_block_tokens;
+  logic               key_block_first;
+  logic               key_block_last;
+  logic [2:0]         key_block_slot;
+  logic               announce_ready;
+  logic               announce;
+  logic [2:0]         announce_slot;
+  logic               announce_first;
+  logic               element_valid;
+  logic [7:0]         element;
+  logic               element_take;
+  logic               release_valid;
+  logic [2:0]         release_slot;
 
   // Score array to softmax
   logic         score_valid;
@@ -212,7 +213,9 @@ module scutum_attn #(
     .error_scale             (error_scale)
   );
 
-  key_unpack u_key_unpack (
+  key_unpack #(
+    .LANES (LANES)
+  ) u_key_unpack (
     .clk                   (core_clk),
     .reset_in              (core_reset),
     .stall_next            (stall_next),
@@ -236,6 +239,7 @@ module scutum_attn #(
     .read_returning        (read_returning),
     .key_valid             (key_valid),
     .key_elements          (key_elements),
+    .key_step              (key_step),
     .key_query             (key_query),
     .key_first_channel     (key_first_channel),
     .key_last_channel      (key_last_channel),
@@ -257,7 +261,9 @@ module scutum_attn #(
     .error_count           (key_error_count)
   );
 
-  value_unpack u_value_unpack (
+  value_unpack #(
+    .LANES (LANES)
+  ) u_value_unpack (
     .clk                     (core_clk),
     .reset_in                (core_reset),
     .stall_next              (stall_next),
@@ -284,7 +290,9 @@ module scutum_attn #(
     .error_count             (value_error_count)
   );
 
-  query_store u_query_store (
+  query_store #(
+    .LANES (LANES)
+  ) u_query_store (
     .clk            (core_clk),
     .reset_in       (core_reset),
     .stall_next     (stall_next),
@@ -304,13 +312,16 @@ module scutum_attn #(
     .release_slot   (release_slot)
   );
 
-  score_array u_score_array (
+  score_array #(
+    .LANES (LANES)
+  ) u_score_array (
     .clk               (core_clk),
     .reset_in          (core_reset),
     .stall_next        (stall_next),
     .scan_en           (scan_en),
     .key_valid         (key_valid),
     .key_elements      (key_elements),
+    .key_step          (key_step),
     .key_query         (key_query),
     .key_first_channel (key_first_channel),
     .key_last_channel  (key_last_channel),
@@ -349,7 +360,9 @@ module scutum_attn #(
     .prob_last    (prob_last)
   );
 
-  weighted_sum u_weighted_sum (
+  weighted_sum #(
+    .LANES (LANES)
+  ) u_weighted_sum (
     .clk                 (core_clk),
     .reset_in            (core_reset),
     .stall_next          (stall_next),

@@ -3,7 +3,8 @@ module unpack_core #(
   parameter logic [1:0] HEADER_TARGET  = 2'd0,
   parameter logic [1:0] PAYLOAD_TARGET = 2'd1,
   parameter int         INFO_WIDTH     = 32,
-  parameter int         TAG_WIDTH      = 8
+  parameter int         TAG_WIDTH      = 8,
+  parameter int         LANES          = 16
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -31,11 +32,13 @@ module unpack_core #(
   input  logic [TAG_WIDTH-1:0]  issue_tag,
   output logic                  issue,
   output logic                  issue_first,
+  output logic                  issue_last_step,
 
   input  logic                  output_accept,
   output logic                  out_valid,
-  output logic [127:0]          out_elements,
+  output logic [8*LANES-1:0]    out_elements,
   output logic [6:0]            out_channel,
+  output logic                  out_step,
   output logic                  out_first_channel,
   output logic                  out_last_channel,
   output logic [TAG_WIDTH-1:0]  out_tag,
@@ -44,6 +47,11 @@ module unpack_core #(
   output logic                  error_width,
   output logic                  error_count
 );
+
+  localparam int Steps = 16 / LANES;
+  localparam int Positions = 256 / LANES;
+  localparam int OffsetBits = $clog2(Positions);
+  localparam int SumBits = OffsetBits + 7;
 
   logic                  header_valid;
   logic [3:0]            header_width;
@@ -67,39 +75,45 @@ module unpack_core #(
   logic                  activate;
 
   logic [6:0]            channel;
-  logic [10:0]           channel_sum;
-  logic [15:0]           offset_select;
+  logic                  step;
+  logic [SumBits-1:0]    step_sum;
+  logic [Positions-1:0]  offset_select;
   logic                  width_flag;
   logic                  width_decoded;
-  logic [4:0]            end_offset;
+  logic [OffsetBits:0]   end_offset;
   logic                  need_high;
   logic                  window_advance;
   logic                  last_channel;
-  logic [10:0]           sum_after;
+  logic                  last_step;
+  logic                  block_end;
+  logic [SumBits-1:0]    sum_after;
 
   logic                  stage_clock;
   logic                  stage_valid;
-  logic [127:0]          stage_residuals;
+  logic [8*LANES-1:0]    stage_residuals;
   logic [7:0]            stage_base;
   logic [6:0]            stage_channel;
+  logic                  stage_step;
   logic [TAG_WIDTH-1:0]  stage_tag;
-  logic [127:0]          residuals;
+  logic [8*LANES-1:0]    residuals;
   logic                  stage_free;
 
   logic                  out_clock;
   logic                  info_clock;
   logic                  out_free;
   logic                  out_load;
-  logic [127:0]          elements;
+  logic [8*LANES-1:0]    elements;
 
   logic                  check_clock;
   logic                  check_valid;
-  logic [10:0]           check_sum;
+  logic [SumBits-1:0]    check_sum;
   logic [6:0]            check_beats;
   logic [6:0]            check_needed;
 
   // Extract the headers
-  unpack_header u_header (
+  unpack_header #(
+    .LANES (LANES)
+  ) u_header (
     .clk                 (clk),
     .reset               (reset),
     .stall               (stall),
@@ -109,7 +123,7 @@ module unpack_core #(
     .header_urgency      (header_urgency),
     .header_returning    (read_returning && read_target == HEADER_TARGET),
     .read_data           (read_data),
-    .header_take         (issue),
+    .header_take         (issue && last_step),
     .header_valid        (header_valid),
     .header_width        (header_width),
     .header_width_select (header_width_select),
@@ -117,7 +131,9 @@ module unpack_core #(
   );
 
   // Feed the payload window
-  unpack_payload u_payload (
+  unpack_payload #(
+    .LANES (LANES)
+  ) u_payload (
     .clk               (clk),
     .reset             (reset),
     .stall             (stall),
@@ -154,22 +170,26 @@ module unpack_core #(
     next_info <= descriptor_info;
   end
 
-  // Decode this cycle's channel
+  // Decode this cycle's step
+  // A step of w-bit residuals spans w units of LANES bits.
   assign width_decoded = header_width <= 4'd8;
-  assign end_offset = {1'b0, channel_sum[3:0]} + {1'b0, header_width};
-  assign need_high = width_decoded && end_offset > 5'd16;
-  assign window_advance = end_offset[4];
+  assign end_offset = {1'b0, step_sum[OffsetBits-1:0]} + (OffsetBits+1)'(header_width);
+  assign need_high = width_decoded && end_offset > (OffsetBits+1)'(Positions);
+  assign window_advance = end_offset[OffsetBits];
   assign last_channel = channel == 7'd127;
-  assign issue_first = channel == 7'd0;
+  assign last_step = (Steps == 1) || step;
+  assign block_end = last_channel && last_step;
+  assign issue_first = channel == 7'd0 && !step;
+  assign issue_last_step = last_step;
 
-  // Issue one channel a cycle
+  // Issue one step a cycle
   assign out_free = !out_valid || output_accept;
   assign stage_free = !stage_valid || out_free;
   assign issue = block_active && header_valid && low_valid && (high_valid || !need_high) && stage_free && issue_allow && !stall;
 
   // Start a block at the end of the last one, or when idle
   // The surplus beats of a block must be dropped first.
-  assign activate = next_valid && block_drained && !stall && (!block_active || (issue && last_channel));
+  assign activate = next_valid && block_drained && !stall && (!block_active || (issue && block_end));
 
   clock_gate u_block_gate (
     .clk         (clk),
@@ -183,8 +203,8 @@ module unpack_core #(
     block_info <= next_info;
   end
 
-  // Sum the widths
-  assign sum_after = channel_sum + 11'(header_width);
+  // Sum the widths, once for every step of a channel
+  assign sum_after = step_sum + SumBits'(header_width);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -192,8 +212,9 @@ module unpack_core #(
       next_valid <= 1'b0;
       block_active <= 1'b0;
       channel <= '0;
-      channel_sum <= '0;
-      offset_select <= 16'd1;
+      step <= 1'b0;
+      step_sum <= '0;
+      offset_select <= Positions'(1);
       width_flag <= 1'b0;
     end else begin
       descriptor_take <= take;
@@ -204,20 +225,25 @@ module unpack_core #(
       end
       if (activate) begin
         block_active <= 1'b1;
-      end else if (issue && last_channel) begin
+      end else if (issue && block_end) begin
         block_active <= 1'b0;
       end
       if (issue) begin
-        channel <= channel + 7'd1;
-        channel_sum <= last_channel ? 11'd0 : sum_after;
-        offset_select <= last_channel ? 16'd1 : 16'd1 << sum_after[3:0];
-        width_flag <= !last_channel && (width_flag || !width_decoded);
+        if (last_step) begin
+          channel <= channel + 7'd1;
+        end
+        step <= (Steps == 2) && !step;
+        step_sum <= block_end ? '0 : sum_after;
+        offset_select <= block_end ? Positions'(1) : Positions'(1) << sum_after[OffsetBits-1:0];
+        width_flag <= !block_end && (width_flag || !width_decoded);
       end
     end
   end
 
   // Shift and extract
-  unpack_field u_field (
+  unpack_field #(
+    .LANES (LANES)
+  ) u_field (
     .window        (window),
     .offset_select (offset_select),
     .width_select  (header_width_select),
@@ -235,15 +261,16 @@ module unpack_core #(
     stage_residuals <= residuals;
     stage_base <= header_base;
     stage_channel <= channel;
+    stage_step <= step;
     stage_tag <= issue_tag;
   end
 
   // Add the base and saturate
-  for (genvar token = 0; token < 16; token++) begin : g_element
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_element
     logic [9:0] sum;
 
-    assign sum = {{2{stage_base[7]}}, stage_base} + {2'b00, stage_residuals[8*token +: 8]};
-    assign elements[8*token +: 8] = (!sum[9] && sum[8:7] != 2'b00) ? 8'd127 : sum[7:0];
+    assign sum = {{2{stage_base[7]}}, stage_base} + {2'b00, stage_residuals[8*lane +: 8]};
+    assign elements[8*lane +: 8] = (!sum[9] && sum[8:7] != 2'b00) ? 8'd127 : sum[7:0];
   end
 
   // Load the output register
@@ -259,6 +286,7 @@ module unpack_core #(
   always_ff @(posedge out_clock) begin
     out_elements <= elements;
     out_channel <= stage_channel;
+    out_step <= stage_step;
     out_first_channel <= stage_channel == 7'd0;
     out_last_channel <= stage_channel == 7'd127;
     out_tag <= stage_tag;
@@ -295,7 +323,7 @@ module unpack_core #(
   // Check the block's beat count
   clock_gate u_check_gate (
     .clk         (clk),
-    .enable      (issue && last_channel),
+    .enable      (issue && block_end),
     .test_enable (scan_en),
     .gated_clk   (check_clock)
   );
@@ -305,7 +333,7 @@ module unpack_core #(
     check_beats <= block_beats;
   end
 
-  assign check_needed = check_sum[10:4] + 7'(check_sum[3:0] != 4'd0);
+  assign check_needed = check_sum[SumBits-1:OffsetBits] + 7'(check_sum[OffsetBits-1:0] != '0);
 
   // Pulse each error once per block
   always_ff @(posedge clk) begin
@@ -314,10 +342,24 @@ module unpack_core #(
       error_width <= 1'b0;
       error_count <= 1'b0;
     end else begin
-      check_valid <= issue && last_channel;
-      error_width <= issue && last_channel && (width_flag || !width_decoded);
+      check_valid <= issue && block_end;
+      error_width <= issue && block_end && (width_flag || !width_decoded);
       error_count <= check_valid && check_needed != check_beats;
     end
   end
+
+  // Check the stall hold
+  // The property uses $past, because the synthesis frontend reads no
+  // implication or $stable.
+  localparam int HeldBits = 3 * INFO_WIDTH + 2 * TAG_WIDTH + 16 * LANES + SumBits + Positions + 53;
+
+  logic [HeldBits-1:0] held;
+
+  assign held = {next_valid, next_beats, next_info, block_active, block_beats, block_info, channel, step,
+                  step_sum, offset_select, width_flag, stage_valid, stage_residuals, stage_base, stage_channel,
+                  stage_step, stage_tag, out_valid, out_elements, out_channel, out_step, out_first_channel,
+                  out_last_channel, out_tag, out_info};
+
+  stages_held : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held) == held));
 
 endmodule

@@ -1,5 +1,7 @@
 // Unpacker header window
-module unpack_header (
+module unpack_header #(
+  parameter int LANES = 16
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
@@ -18,6 +20,8 @@ module unpack_header (
   output logic [7:0]   header_base
 );
 
+  localparam int Steps = 16 / LANES;
+
   logic [255:0] buffer_entry [2];
   logic         buffer_write_pointer;
   logic         buffer_read_pointer;
@@ -31,6 +35,7 @@ module unpack_header (
   logic [5:0]   window_offset;
   logic         window_wrap;
   logic         window_load;
+  logic [7:0]   cycles_left;
 
   logic         header_clock;
   logic         extract_ready;
@@ -66,8 +71,18 @@ module unpack_header (
   // Request while the buffer has room for the word in flight
   assign header_request = header_available && (buffer_count == 2'd0 || (buffer_count == 2'd1 && !header_returning)) && !reset;
 
-  // Estimate the cycles left, about three channels for every four offset steps
-  assign header_urgency = buffer_ready ? 4'd15 : window_valid ? ~window_offset[5:2] : 4'd0;
+  // Estimate the cycles left, about three channels for every four offset
+  // steps at Steps cycles a channel
+  assign cycles_left = 8'(Steps) * {4'd0, ~window_offset[5:2]};
+  always_comb begin
+    if (buffer_ready || (window_valid && cycles_left > 8'd15)) begin
+      header_urgency = 4'd15;
+    end else if (window_valid) begin
+      header_urgency = cycles_left[3:0];
+    end else begin
+      header_urgency = 4'd0;
+    end
+  end
 
   // Extract the next channel's header
   // 128 headers of 12 bits fill six beats exactly, so the offset advances
@@ -147,5 +162,15 @@ module unpack_header (
       end
     end
   end
+
+  // Check the stall hold
+  // The property uses $past, because the synthesis frontend reads no
+  // implication or $stable.
+  logic [283:0] held;
+
+  assign held = {window_data, window_valid, window_offset, header_valid, header_width, header_width_select,
+                  header_base};
+
+  header_held : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held) == held));
 
 endmodule

@@ -1,5 +1,8 @@
 // Unpacker payload window
-module unpack_payload (
+module unpack_payload #(
+  parameter int LANES         = 16,
+  parameter int PAYLOAD_AHEAD = (LANES == 16) ? 8 : 4
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         stall,
@@ -22,13 +25,18 @@ module unpack_payload (
   output logic         block_drained
 );
 
-  logic [255:0] buffer_entry [8];
-  logic [2:0]   buffer_write_pointer;
-  logic [7:0]   buffer_read_select;
-  logic [3:0]   buffer_count;
-  logic         buffer_ready;
-  logic         buffer_pop;
-  logic [255:0] buffer_head;
+  localparam int Steps = 16 / LANES;
+  localparam int PointerBits = $clog2(PAYLOAD_AHEAD);
+  localparam int CountBits = $clog2(PAYLOAD_AHEAD + 1);
+
+  logic [255:0]             buffer_entry [PAYLOAD_AHEAD];
+  logic [PointerBits-1:0]   buffer_write_pointer;
+  logic [PAYLOAD_AHEAD-1:0] buffer_read_select;
+  logic [CountBits-1:0]     buffer_count;
+  logic                     buffer_ready;
+  logic                     buffer_pop;
+  logic [255:0]             buffer_head;
+  logic [7:0]               cycles_left;
 
   logic [6:0]   beats_left;
   logic [6:0]   beats_due;
@@ -50,13 +58,13 @@ module unpack_payload (
   // Store the read-ahead words
   // A returning word loads whatever the stall, because its read was issued
   // before the stall rose.
-  for (genvar index = 0; index < 8; index++) begin : g_entry
+  for (genvar index = 0; index < PAYLOAD_AHEAD; index++) begin : g_entry
     logic         entry_clock;
     logic [255:0] stored;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (payload_returning && buffer_write_pointer == 3'(index)),
+      .enable      (payload_returning && buffer_write_pointer == PointerBits'(index)),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -68,21 +76,26 @@ module unpack_payload (
     assign buffer_entry[index] = stored;
   end
 
-  assign buffer_ready = buffer_count != 4'd0;
+  assign buffer_ready = buffer_count != '0;
 
   // Read the oldest word through a one-hot select, to keep select fanout low
   always_comb begin
     buffer_head = '0;
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < PAYLOAD_AHEAD; index++) begin
       buffer_head = buffer_head | (buffer_entry[index] & {256{buffer_read_select[index]}});
     end
   end
 
   // Request while the buffer has room for the word in flight
-  assign payload_request = payload_available && !buffer_count[3] && !(buffer_count == 4'd7 && payload_returning) && !reset;
+  assign payload_request = payload_available
+                           && buffer_count != CountBits'(PAYLOAD_AHEAD)
+                           && !(buffer_count == CountBits'(PAYLOAD_AHEAD - 1) && payload_returning)
+                           && !reset;
 
-  // Estimate the cycles left at two cycles a beat, the rate of 8-bit channels
-  assign payload_urgency = buffer_count[3] ? 4'd15 : {buffer_count[2:0], high_valid};
+  // Estimate the cycles left at the rate of 8-bit channels, 2*Steps cycles a
+  // beat, with the high window beat as half a beat
+  assign cycles_left = 8'(2 * Steps) * 8'(buffer_count) + 8'(Steps) * 8'(high_valid);
+  assign payload_urgency = (cycles_left > 8'd15) ? 4'd15 : cycles_left[3:0];
 
   // Advance the window
   // A new block starts with an empty window and its own beat count.
@@ -133,19 +146,19 @@ module unpack_payload (
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_write_pointer <= '0;
-      buffer_read_select <= 8'd1;
+      buffer_read_select <= PAYLOAD_AHEAD'(1);
       buffer_count <= '0;
       beats_left <= '0;
       low_valid <= 1'b0;
       high_valid <= 1'b0;
     end else begin
       if (payload_returning) begin
-        buffer_write_pointer <= buffer_write_pointer + 3'd1;
+        buffer_write_pointer <= (buffer_write_pointer == PointerBits'(PAYLOAD_AHEAD - 1)) ? '0 : buffer_write_pointer + PointerBits'(1);
       end
       if (buffer_pop) begin
-        buffer_read_select <= {buffer_read_select[6:0], buffer_read_select[7]};
+        buffer_read_select <= {buffer_read_select[PAYLOAD_AHEAD-2:0], buffer_read_select[PAYLOAD_AHEAD-1]};
       end
-      buffer_count <= buffer_count + 4'(payload_returning) - 4'(buffer_pop);
+      buffer_count <= buffer_count + CountBits'(payload_returning) - CountBits'(buffer_pop);
 
       if (!stall) begin
         beats_left <= buffer_pop ? beats_due - 7'd1 : beats_due;
@@ -156,5 +169,14 @@ module unpack_payload (
   end
 
   assign block_drained = beats_left == 7'd0;
+
+  // Check the stall hold
+  // The property uses $past, because the synthesis frontend reads no
+  // implication or $stable.
+  logic [520:0] held;
+
+  assign held = {window_low, window_high, low_valid, high_valid, beats_left};
+
+  window_held : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held) == held));
 
 endmodule

@@ -1,5 +1,7 @@
 // Value unpacker
-module value_unpack (
+module value_unpack #(
+  parameter int LANES = 16
+) (
   input  logic         clk,
   input  logic         reset_in,
   input  logic         stall_next,
@@ -30,13 +32,18 @@ module value_unpack (
   output logic         error_count
 );
 
+  localparam int Steps = 16 / LANES;
+
   (* keep *) logic reset;
   (* keep *) logic stall;
 
-  logic fill_buffer;
-  logic buffer_empty;
-  logic out_valid;
-  logic out_last_channel;
+  logic               fill_buffer;
+  logic               buffer_empty;
+  logic               out_valid;
+  logic [8*LANES-1:0] out_elements;
+  logic               out_step;
+  logic               out_last_step;
+  logic               out_last_channel;
 
   // Register the unit's reset and stall
   always_ff @(posedge clk) begin
@@ -49,13 +56,15 @@ module value_unpack (
   // SRAM is free. The write follows value_buffer_empty within the cycle, so
   // a block's first write lands right after the last read of the SRAM.
   assign buffer_empty = value_buffer_empty[fill_buffer];
-  assign value_write = out_valid && buffer_empty && !stall;
+  assign out_last_step = (Steps == 1) || out_step;
+  assign value_write = out_valid && out_last_step && buffer_empty && !stall;
 
   unpack_core #(
     .HEADER_TARGET  (2'd2),
     .PAYLOAD_TARGET (2'd3),
     .INFO_WIDTH     (32),
-    .TAG_WIDTH      (1)
+    .TAG_WIDTH      (1),
+    .LANES          (LANES)
   ) u_core (
     .clk               (clk),
     .reset             (reset),
@@ -80,10 +89,12 @@ module value_unpack (
     .issue_tag         (1'b0),
     .issue             (),
     .issue_first       (),
-    .output_accept     (buffer_empty),
+    .issue_last_step   (),
+    .output_accept     (buffer_empty || !out_last_step),
     .out_valid         (out_valid),
-    .out_elements      (value_write_data),
+    .out_elements      (out_elements),
     .out_channel       (value_write_channel),
+    .out_step          (out_step),
     .out_first_channel (),
     .out_last_channel  (out_last_channel),
     .out_tag           (),
@@ -91,6 +102,29 @@ module value_unpack (
     .error_width       (error_width),
     .error_count       (error_count)
   );
+
+  // Collect the steps of a channel into one word
+  // Step 0 moves on at once, and the next step 0 can only follow the write
+  // of this channel.
+  if (Steps == 1) begin : g_whole
+    assign value_write_data = out_elements;
+  end else begin : g_collect
+    logic               collect_clock;
+    logic [8*LANES-1:0] collected;
+
+    clock_gate u_collect_gate (
+      .clk         (clk),
+      .enable      (out_valid && !out_step && !stall),
+      .test_enable (scan_en),
+      .gated_clk   (collect_clock)
+    );
+
+    always_ff @(posedge collect_clock) begin
+      collected <= out_elements;
+    end
+
+    assign value_write_data = {out_elements, collected};
+  end
 
   // Alternate the SRAMs, block b into SRAM b mod 2
   always_ff @(posedge clk) begin
@@ -100,5 +134,14 @@ module value_unpack (
       fill_buffer <= !fill_buffer;
     end
   end
+
+  // Check the stall hold
+  // The property uses $past, because the synthesis frontend reads no
+  // implication or $stable.
+  logic [128:0] held;
+
+  assign held = {fill_buffer, value_write_data};
+
+  write_stage_held : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held) == held));
 
 endmodule

@@ -1,5 +1,7 @@
 // Weighted sum of values and accumulator update
-module weighted_sum (
+module weighted_sum #(
+  parameter int LANES = 16
+) (
   input  logic         clk,
   input  logic         reset_in,
   input  logic         stall_next,
@@ -42,11 +44,14 @@ module weighted_sum (
 
   // Pipeline stage index: 1 and 2 wait for the value word, 3 and 4 form the
   // dot product, 5 holds the FP32 operands, 6 to 8 multiply, 9 to 11 add and
-  // stage 11 writes the accumulator.
+  // stage 11 writes the accumulator. Each entry is one step of a channel.
+  localparam int STEPS = 16 / LANES;
   localparam int LAST = 11;
 
   logic [LAST:0]      stage_valid;
   logic [LAST:0][6:0] stage_channel;
+  logic [LAST:0]      stage_step;
+  logic [LAST:0]      stage_final_step;
   logic [LAST:0]      stage_tag;
   logic [LAST:0]      stage_first;
   logic [LAST:0]      stage_last;
@@ -74,7 +79,7 @@ module weighted_sum (
   // Offer ready only while the stall is low, because the entries are a stalled stage
   assign prob_ready = prob_ready_register && !stall;
   assign accept = prob_valid && prob_ready;
-  assign release_entry = !stall && stage_valid[LAST] && (stage_channel[LAST] == 7'd127);
+  assign release_entry = !stall && stage_valid[LAST] && stage_final_step[LAST] && (stage_channel[LAST] == 7'd127);
 
   always_comb begin
     prob_loaded_next = prob_loaded;
@@ -96,7 +101,7 @@ module weighted_sum (
       prob_write_pointer <= prob_write_pointer ^ accept;
       prob_loaded <= prob_loaded_next;
       prob_ready_register <= !prob_loaded_next[prob_write_pointer ^ accept];
-      prob_fresh <= accept;
+      prob_fresh <= accept || (prob_fresh && stall);
     end
   end
 
@@ -143,9 +148,10 @@ module weighted_sum (
       stored_last <= prob_last;
     end
 
+    // Load the sums in the first cycle without stall after the accept
     clock_gate u_rows_gate (
       .clk         (clk),
-      .enable      (prob_fresh && (prob_fresh_pointer == 1'(i))),
+      .enable      (!stall && prob_fresh && (prob_fresh_pointer == 1'(i))),
       .test_enable (scan_en),
       .gated_clk   (rows_clk)
     );
@@ -200,32 +206,39 @@ module weighted_sum (
     end
   end
 
-  // Block issue
-  logic       issue_active;
-  logic [6:0] issue_count;
-  logic       issue_pointer;
-  logic       issue_half;
-  logic       start;
-  logic       issue;
-  logic [6:0] issue_channel;
-  logic       issue_end;
+  // Block issue, one step a cycle. The position counts the channel in its
+  // upper seven bits and the step in the lowest bit at two steps.
+  localparam int POSITION_BITS = (STEPS == 2) ? 8 : 7;
+
+  logic                     issue_active;
+  logic [POSITION_BITS-1:0] issue_count;
+  logic                     issue_pointer;
+  logic                     issue_half;
+  logic                     start;
+  logic                     issue;
+  logic [POSITION_BITS-1:0] issue_position;
+  logic [6:0]               issue_channel;
+  logic                     issue_step;
+  logic                     issue_end;
 
   assign start = !issue_active && prob_loaded[issue_pointer] && value_full[issue_pointer] && (!entry_first[issue_pointer] || !drain_pending[issue_half]);
   assign issue = !stall && !reset && (issue_active || start);
-  assign issue_channel = issue_active ? issue_count : 7'd0;
-  assign issue_end = issue && (issue_channel == 7'd127);
+  assign issue_position = issue_active ? issue_count : '0;
+  assign issue_channel = issue_position[POSITION_BITS-1 -: 7];
+  assign issue_step = (STEPS == 2) ? issue_position[0] : 1'b0;
+  assign issue_end = issue && (&issue_position);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_active <= 1'b0;
-      issue_count <= 7'd0;
+      issue_count <= '0;
       issue_pointer <= 1'b0;
       issue_half <= 1'b0;
       block_done <= 1'b0;
     end else begin
       if (issue) begin
         issue_active <= !issue_end;
-        issue_count <= issue_channel + 7'd1;
+        issue_count <= issue_position + 1'b1;
       end
       if (issue_end) begin
         issue_pointer <= !issue_pointer;
@@ -257,16 +270,19 @@ module weighted_sum (
     end
   end
 
-  // Value SRAMs
+  // Value SRAMs, read on step 0 of each channel
   logic [1:0][127:0] value_read_data;
   logic         value_read_select;
+  logic         value_read;
+
+  assign value_read = issue && !issue_step;
 
   for (genvar i = 0; i < 2; i++) begin : g_value
     logic writing;
     logic reading;
 
     assign writing = value_write && (fill_pointer == 1'(i));
-    assign reading = issue && (issue_pointer == 1'(i));
+    assign reading = value_read && (issue_pointer == 1'(i));
 
     sram_value u_sram (
       .clk          (clk),
@@ -279,12 +295,13 @@ module weighted_sum (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (value_read) begin
       value_read_select <= issue_pointer;
     end
   end
 
-  // Value read-data buffer
+  // Value read-data buffer. The word of a channel stays until its last step
+  // has left stage 2, so the buffer holds at most the words of two channels.
   logic [127:0] value_word;
 
   ws_read_buffer #(
@@ -293,22 +310,23 @@ module weighted_sum (
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .read      (issue),
+    .read      (value_read),
     .read_data (value_read_data[value_read_select]),
-    .take      (!stall && stage_valid[2]),
+    .take      (!stall && stage_valid[2] && stage_final_step[2]),
     .word      (value_word)
   );
 
-  // Accumulator SRAM, drain reads in phase 1. Word k is read while stage 1
-  // holds channel 2k or 2k+1 in phase 0. A block has no bubble between its
-  // channels, so exactly one of the two cycles is in phase 0, and the word is
-  // in the buffer before stage 4 takes it.
+  // Accumulator SRAM, drain reads in phase 1. Word k is read in phase 0
+  // while stage 1 holds channel 2k or 2k+1 at one step, or channel 2k at two
+  // steps. A block has no bubble between its steps, so exactly one of those
+  // two cycles is in phase 0, and the word is in the buffer before step 0 of
+  // channel 2k reaches stage 4.
   logic        accumulator_read;
   logic        accumulator_write;
   logic [31:0] accumulator_result;
 
-  assign accumulator_read = !stall && !accumulator_phase && stage_valid[1] && !stage_first[1];
-  assign accumulator_write = !stall && stage_valid[LAST];
+  assign accumulator_read = !stall && !accumulator_phase && stage_valid[1] && !stage_first[1] && ((STEPS == 1) || !stage_channel[1][0]);
+  assign accumulator_write = !stall && stage_valid[LAST] && stage_final_step[LAST];
 
   sram_accumulator u_accumulator (
     .clk           (clk),
@@ -332,7 +350,7 @@ module weighted_sum (
     .scan_en   (scan_en),
     .read      (accumulator_read),
     .read_data (accumulator_data),
-    .take      (!stall && stage_valid[4] && stage_channel[4][0] && !stage_first[4]),
+    .take      (!stall && stage_valid[4] && !stage_step[4] && stage_channel[4][0] && !stage_first[4]),
     .word      (accumulator_word)
   );
 
@@ -365,6 +383,7 @@ module weighted_sum (
   // Stage tags
   assign stage_valid[0] = issue;
   assign stage_channel[0] = issue_channel;
+  assign stage_step[0] = issue_step;
   assign stage_tag[0] = issue_pointer;
   assign stage_first[0] = entry_first[issue_pointer];
   assign stage_last[0] = entry_last[issue_pointer];
@@ -374,6 +393,7 @@ module weighted_sum (
     logic       stage_clk;
     logic       valid;
     logic [6:0] channel;
+    logic       step;
     logic       tag;
     logic       first;
     logic       last;
@@ -394,6 +414,7 @@ module weighted_sum (
         valid <= stage_valid[s-1];
       end
       channel <= stage_channel[s-1];
+      step <= stage_step[s-1];
       tag <= stage_tag[s-1];
       first <= stage_first[s-1];
       last <= stage_last[s-1];
@@ -402,21 +423,46 @@ module weighted_sum (
 
     assign stage_valid[s] = valid;
     assign stage_channel[s] = channel;
+    assign stage_step[s] = step;
     assign stage_tag[s] = tag;
     assign stage_first[s] = first;
     assign stage_last[s] = last;
     assign stage_half[s] = half;
   end
 
+  // Mark the last step of a channel
+  for (genvar s = 0; s <= LAST; s++) begin : g_final_step
+    assign stage_final_step[s] = (STEPS == 1) || stage_step[s];
+  end
+
+  // Pick the tokens of the step in stage 2
+  logic [8*LANES-1:0] step_values;
+  logic [8*LANES-1:0] step_probs;
+  logic [127:0]       stage2_probs;
+
+  assign stage2_probs = entry_probs[stage_tag[2]];
+
+  if (STEPS == 1) begin : g_whole_channel
+    assign step_values = value_word;
+    assign step_probs = stage2_probs;
+  end else begin : g_half_channel
+    assign step_values = stage_step[2] ? value_word[127:64] : value_word[63:0];
+    assign step_probs = stage_step[2] ? stage2_probs[127:64] : stage2_probs[63:0];
+  end
+
   // Dot product, stages 3 and 4
   logic [20:0] dot;
 
-  ws_dot_product u_dot (
+  ws_dot_product #(
+    .LANES (LANES)
+  ) u_dot (
     .clk            (front_clk),
-    .values         (value_word),
-    .probs          (entry_probs[stage_tag[2]]),
+    .values         (step_values),
+    .probs          (step_probs),
     .prob_sum_row   (entry_sum_row[stage_tag[2]]),
     .prob_carry_row (entry_carry_row[stage_tag[2]]),
+    .first_step     (!stage_step[2]),
+    .later_step     (stage_step[3]),
     .dot            (dot)
   );
 
@@ -442,40 +488,103 @@ module weighted_sum (
   assign dot_normalized = dot_magnitude << dot_leading_zeros;
   assign dot_float = (dot_magnitude == 21'd0) ? 32'd0 : {dot_negative, 8'd147 - {3'd0, dot_leading_zeros}, dot_normalized[19:0], 3'd0};
 
-  // Stage 5: multiplier operands
-  logic [31:0] operand_dot;
-  logic [31:0] operand_accumulator;
+  // Select the accumulator half of the channel in stage 4
+  logic [31:0] accumulator_operand;
 
-  always_ff @(posedge front_clk) begin
-    operand_dot <= dot_float;
+  always_comb begin
     if (stage_first[4]) begin
-      operand_accumulator <= 32'h8000_0000;
+      accumulator_operand = 32'h8000_0000;
     end else if (stage_channel[4][0]) begin
-      operand_accumulator <= accumulator_word[63:32];
+      accumulator_operand = accumulator_word[63:32];
     end else begin
-      operand_accumulator <= accumulator_word[31:0];
+      accumulator_operand = accumulator_word[31:0];
     end
   end
 
-  // Stages 6 to 8: value scale and alpha products
   logic [31:0] scaled;
   logic [31:0] rescaled;
 
-  fp32_mul u_scale (
-    .clk    (multiply_clk),
-    .a      (operand_dot),
-    .b      (value_scale[stage_tag[5]]),
-    .result (scaled)
-  );
+  if (STEPS == 1) begin : g_two_multipliers
+    // Stage 5: multiplier operands
+    logic [31:0] operand_dot;
+    logic [31:0] operand_accumulator;
 
-  fp32_mul u_rescale (
-    .clk    (multiply_clk),
-    .a      (operand_accumulator),
-    .b      (entry_alpha[stage_tag[5]]),
-    .result (rescaled)
-  );
+    always_ff @(posedge front_clk) begin
+      operand_dot <= dot_float;
+      operand_accumulator <= accumulator_operand;
+    end
+
+    // Stages 6 to 8: value scale and alpha products
+    fp32_mul u_scale (
+      .clk    (multiply_clk),
+      .a      (operand_dot),
+      .b      (value_scale[stage_tag[5]]),
+      .result (scaled)
+    );
+
+    fp32_mul u_rescale (
+      .clk    (multiply_clk),
+      .a      (operand_accumulator),
+      .b      (entry_alpha[stage_tag[5]]),
+      .result (rescaled)
+    );
+
+    // Check that a stall holds the operands
+    logic [127:0] held_operands;
+
+    assign held_operands = {operand_dot, operand_accumulator, scaled, rescaled};
+
+    stall_holds_operands : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held_operands) == held_operands));
+  end else begin : g_shared_multiplier
+    // Stage 5: operands of step 0 (accumulator and alpha) or of step 1 (dot
+    // product and value scale)
+    logic [31:0] operand_left;
+    logic [31:0] operand_right;
+    logic [31:0] product;
+    logic        hold_clk;
+
+    always_ff @(posedge front_clk) begin
+      if (stage_step[4]) begin
+        operand_left <= dot_float;
+        operand_right <= value_scale[stage_tag[4]];
+      end else begin
+        operand_left <= accumulator_operand;
+        operand_right <= entry_alpha[stage_tag[4]];
+      end
+    end
+
+    // Stages 6 to 8: one multiplier for both products
+    fp32_mul u_product (
+      .clk    (multiply_clk),
+      .a      (operand_left),
+      .b      (operand_right),
+      .result (product)
+    );
+
+    // Keep the step 0 product beside step 1 for the adder
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (!stall && stage_valid[8] && !stage_step[8]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      rescaled <= product;
+    end
+
+    assign scaled = product;
+
+    // Check that a stall holds the operands
+    logic [127:0] held_operands;
+
+    assign held_operands = {operand_left, operand_right, product, rescaled};
+
+    stall_holds_operands : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held_operands) == held_operands));
+  end
 
   // Stages 9 to 11: accumulate. A first block adds -0, which leaves w exactly.
+  // At two steps only the adder result of step 1 is written.
   fp32_add u_accumulate (
     .clk    (add_clk),
     .a      (rescaled),
@@ -501,5 +610,15 @@ module weighted_sum (
       head_sum <= entry_sum[stage_tag[LAST]];
     end
   end
+
+  // Check that a stall holds the stages. The property is written with
+  // $past, because the synthesis frontend reads no implication.
+  logic [13*LAST+21+32+2*(128+32+32+1+1+21+21)-1:0] held_stages;
+
+  assign held_stages = {stage_valid[LAST:1], stage_channel[LAST:1], stage_step[LAST:1], stage_tag[LAST:1],
+                        stage_first[LAST:1], stage_last[LAST:1], stage_half[LAST:1], dot, accumulator_result,
+                        entry_probs, entry_alpha, entry_sum, entry_first, entry_last, entry_sum_row, entry_carry_row};
+
+  stall_holds_stages : assert property (@(posedge clk) disable iff (reset) !$past(stall) || ($past(held_stages) == held_stages));
 
 endmodule

@@ -26,12 +26,24 @@ for file in "$work/rtl/scutum_attn.sv" "$work/tb/scutum_attn_tb.sv"; do
   sed -i -E "s/^(\s*(parameter|localparam) int LANES = )[0-9]+/\1$lanes/" "$file"
 done
 
-# Build the bench with Verilator
+# Apply a deliberate fault for a check that must fail
+# BAD_FILE names a file in rtl/ and BAD_SED the sed expression that breaks it.
+if [ -n "${BAD_FILE:-}" ]; then
+  cp "$work/rtl/$BAD_FILE" "$work/original.sv"
+  sed -i -E "$BAD_SED" "$work/rtl/$BAD_FILE"
+  if cmp -s "$work/original.sv" "$work/rtl/$BAD_FILE"; then
+    echo "bench_lanes: FAIL the fault did not change $BAD_FILE"
+    exit 1
+  fi
+  echo "bench_lanes: fault in $BAD_FILE: $BAD_SED"
+fi
+
+# Build the bench with Verilator, with the assertions on
 files=$(ls "$work"/rtl/lib/*.sv "$work"/rtl/*.sv | grep -v "/scutum_attn.sv$")
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --binary -j "$threads" \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --assert --Mdir "$work/obj" --binary -j "$threads" \
   --top-module scutum_attn_tb -o bench --x-initial unique --x-assign unique \
-  "$root"/sim/macros/*.sv $files "$work/rtl/scutum_attn.sv" \
+  "$root"/sim/macros/*.sv "$root"/sim/cells/*.sv $files "$work/rtl/scutum_attn.sv" \
   "$work"/tb/tb_north_driver.sv "$work"/tb/tb_west_driver.sv "$work"/tb/tb_east_monitor.sv \
   "$work"/tb/tb_ring_port.sv "$work"/tb/scutum_attn_tb.sv > "$work/build.log" 2>&1 || {
   tail -30 "$work/build.log"
@@ -44,8 +56,10 @@ status=0
 for args in "$@"; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   echo "bench_lanes: run $args"
+  # Judge the last line of the bench itself, ahead of Verilator's own report
   if (cd "$root" && timeout 300 "$work/obj/bench" $args +period_ns=1.176) > "$work/run.$name.log" 2>&1 \
-     && [ "$(tail -1 "$work/run.$name.log")" = "BENCH PASS" ]; then
+     && [ "$(grep -v '^- ' "$work/run.$name.log" | tail -1)" = "BENCH PASS" ] \
+     && ! grep -q -E "BENCH FAIL|Assertion failed|%Error" "$work/run.$name.log"; then
     grep "^FIGURE" "$work/run.$name.log" || true
     echo "bench_lanes: pass $args"
   else

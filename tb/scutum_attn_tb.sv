@@ -3,6 +3,11 @@
 
 module scutum_attn_tb;
 
+  localparam int LANES = 8;
+
+  // A block takes 128 channels of 16 / LANES steps at full rate
+  localparam int BLOCK_CYCLES = 128 * 16 / LANES;
+
   localparam int CASE_DEPTH = 8;
   localparam int HEAD_DEPTH = 8192;
   localparam int PLAN_DEPTH = 4096;
@@ -17,22 +22,35 @@ module scutum_attn_tb;
   // flip-flops one edge later, so the ports are checked from the fourth edge.
   localparam int RESET_TO_PORTS = 4;
 
-  // Idle time on the north port that lets the pipeline run dry, and the
-  // beats of the next head taken before its query load is sent
-  localparam int IDLE_RESTART = 700;
+  // Idle time on the north port that lets the pipeline run dry
+  localparam int IDLE_RESTART = 700 * 16 / LANES;
   localparam int RESTARTS = 3;
-  localparam int RESTART_LEAD = 40;
+
+  // Beats of a restarting head taken before its query load is sent. At 16
+  // lanes the north port only just keeps up with the blocks, so each value
+  // block of a cold restart arrives behind its key block and the first blocks
+  // run two cycles late, which the design review accepts (R17). At 8 lanes
+  // the port can send twice what the blocks use, so a restart is measured
+  // from its first beat with the query already loaded.
+  localparam int RESTART_LEAD = (LANES == 16) ? 40 : 0;
 
   // Spacing of two one-block heads on the north port, from the first beat of
-  // one to the first beat of the other. The second block's scores are then
-  // complete while the first head drains, well after its output FIFO filled.
-  // Both the spacing and the start of the pair are stepped over four cycles,
-  // because the drain and the query element stream each keep their own phase.
-  localparam int SPACING_FIRST = 300;
-  localparam int SPACING_STEPS = 4;
+  // one to the first beat of the other (300 cycles at 16 lanes, 428 at 8).
+  // The second block's scores are then complete while the first head drains,
+  // well after its output FIFO filled. Both the spacing and the start of the
+  // pair are stepped over one period of the query element stream's read slot
+  // (4 x 16 / LANES cycles), because the drain and the element stream each
+  // keep their own phase.
+  localparam int SPACING_FIRST = BLOCK_CYCLES + 172;
+  localparam int SPACING_STEPS = 4 * 16 / LANES;
 
-  localparam int WATCHDOG_IDLE = 20000;
-  localparam int WATCHDOG_TOTAL = 400000;
+  // Cycles that the query element stream may take from the 32 element words
+  // of a load, one in every 4 x 16 / LANES. The descriptor word is left out,
+  // because query_ready falls after it while the slot is checked.
+  localparam int LOAD_EXTRA_LIMIT = (LOAD_WORDS - 1 + 4 * 16 / LANES - 2) / (4 * 16 / LANES - 1);
+
+  localparam int WATCHDOG_IDLE = 20000 * 16 / LANES;
+  localparam int WATCHDOG_TOTAL = 400000 * 16 / LANES;
   localparam int SWEEP_OFFSETS = 48;
 
   localparam int READY_ALWAYS = 0;
@@ -113,10 +131,10 @@ module scutum_attn_tb;
 
   tb_east_monitor u_east (
     .clk           (core_clk),
+    .block_cycles  (BLOCK_CYCLES),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .out_ready     (out_ready),
-    .kv_valid      (kv_valid),
     .checks_paused (checks_paused),
     .reset_done    (first_reset_done)
   );
@@ -159,6 +177,15 @@ module scutum_attn_tb;
   longint plan_keys_done [PLAN_DEPTH];
   int     load_previous [PLAN_DEPTH];
   int     slot_user [8];
+  longint plan_first_taken [PLAN_DEPTH];
+  int     north_head = 0;
+
+  // query loads taken with query_valid held high and their slot free
+  logic   time_loads = 1'b0;
+  logic   load_timed;
+  longint load_start;
+  int     loads_timed = 0;
+  int     load_extra_most = 0;
 
   // port bookkeeping
   longint core_cycle = 0;
@@ -196,6 +223,7 @@ module scutum_attn_tb;
     int head;
     int word;
     int previous;
+    int load_extra;
 
     core_cycle++;
 
@@ -233,19 +261,54 @@ module scutum_attn_tb;
         if (previous >= 0 && north_taken < plan_keys_done[previous]) begin
           busy_slot_loads++;
         end
+
+        // A head's output follows the release of its slot
+        load_timed = time_loads && (previous < 0 || u_east.head_next > previous);
       end else if (head < PLAN_DEPTH && word >= 2 && load_previous[head] >= 0) begin
         // One word may wait in the loader's holding register, the rest must wait for the slot.
         if (north_taken < plan_keys_done[load_previous[head]]) begin
           fail($sformatf("word %0d of the query load of head %0d taken while head %0d still holds its slot", word, head, load_previous[head]));
         end
       end
+
+      // time the element words of a load
+      if (word == 1) begin
+        load_start = core_cycle;
+      end
+      if (head < PLAN_DEPTH && word == LOAD_WORDS - 1 && load_timed) begin
+        load_extra = int'(core_cycle - load_start) + 2 - LOAD_WORDS;
+        if (load_extra > load_extra_most) begin
+          load_extra_most = load_extra;
+        end
+        loads_timed++;
+        if (load_extra > LOAD_EXTRA_LIMIT) begin
+          fail($sformatf("the %0d element words of the query load of head %0d took %0d cycles with its slot free",
+                         LOAD_WORDS - 1, head, load_extra + LOAD_WORDS - 1));
+        end
+      end
       west_taken++;
       idle_cycles = 0;
+    end
+
+    // An idle north port stretches the interval that ends with the first
+    // offer of the head after the one being sent, and that of the head being
+    // sent unless all of its beats are in
+    if (!kv_valid && north_head > 0) begin
+      u_east.north_idle[north_head] = 1'b1;
+      if (north_taken < ((north_head < plan_heads) ? plan_stream_start[north_head] : plan_beats_total)) begin
+        u_east.north_idle[north_head - 1] = 1'b1;
+      end
     end
 
     if (kv_valid && kv_ready === 1'b1) begin
       north_taken++;
       idle_cycles = 0;
+
+      // note the cycle of each head's first beat
+      while (north_head < plan_heads && north_taken > plan_stream_start[north_head]) begin
+        plan_first_taken[north_head] = core_cycle;
+        north_head++;
+      end
     end
     if (out_valid === 1'b1 && out_ready) begin
       idle_cycles = 0;
@@ -369,6 +432,7 @@ module scutum_attn_tb;
     plan_heads = 0;
     plan_beats_total = 0;
     north_taken = 0;
+    north_head = 0;
     west_taken = 0;
     for (int i = 0; i < 8; i++) begin
       slot_user[i] = -1;
@@ -526,9 +590,70 @@ module scutum_attn_tb;
 
   // tests
 
+  // Residual width of a channel, from the header beats after a descriptor
+  function automatic int header_width(input int descriptor_beat, input int channel);
+    int width;
+    int position;
+
+    width = 0;
+    for (int k = 0; k < 4; k++) begin
+      position = 12 * channel + 8 + k;
+      width |= int'(u_north.beats[descriptor_beat + 1 + position / 256][position % 256]) << k;
+    end
+    return width;
+  endfunction
+
+  // Find which width pattern of the design review a block pair follows: 0
+  // for keys at 8 and values at 6 bits (R2), 1 for the offset 8-bit channels
+  // (R3), 2 for zero-width channels at the block edges (R13), -1 for none
+  function automatic int pair_pattern(input int pair);
+    int   key_beat;
+    int   value_beat;
+    int   key;
+    int   value;
+    int   low;
+    int   high;
+    logic eight_six;
+    logic offset_eights;
+    logic low_high;
+    logic high_low;
+
+    key_beat = u_north.pair_first_beat[pair];
+    value_beat = u_north.pair_key_last_beat[pair] + 1;
+    eight_six = 1'b1;
+    offset_eights = 1'b1;
+    low_high = 1'b1;
+    high_low = 1'b1;
+    for (int c = 0; c < 128; c++) begin
+      key = header_width(key_beat, c);
+      value = header_width(value_beat, c);
+      low = (c < 16) ? 0 : 8;
+      high = (c < 112) ? 8 : 0;
+      eight_six &= (key == 8) && (value == 6);
+      offset_eights &= (key == ((c >= 30 && c <= 93) ? 8 : 6)) && (value == ((c <= 63) ? 8 : 6));
+      low_high &= (key == low) && (value == high);
+      high_low &= (key == high) && (value == low);
+    end
+    return eight_six ? 0 : offset_eights ? 1 : (low_high || high_low) ? 2 : -1;
+  endfunction
+
+  function automatic string pattern_name(input int pattern);
+    case (pattern)
+      0: return "keys at 8 and values at 6 bits (R2)";
+      1: return "keys at 8 bits on channels 30 to 93 and values on 0 to 63 (R3)";
+      default: return "zero-width channels at the block edges (R13)";
+    endcase
+  endfunction
+
   task automatic test_workload();
     int id;
     int restart [RESTARTS + 1];
+    int latency;
+    int latency_low;
+    int latency_high;
+    int pattern;
+    int pattern_blocks [3];
+    int pattern_measured [3];
 
     load_case("workload", id);
     if (total_errors() > 0) begin
@@ -540,21 +665,18 @@ module scutum_attn_tb;
     plan_clear();
     plan_add(id, 0, case_heads[id], READY_BURSTS);
 
-    // Stop the stream a few times, one cycle longer each time, so that the
-    // blocks after a restart are measured too. The query of a restarting head
-    // is held back until its first beats wait in the buffer, as in a running
-    // stream. Without that lead the value unpacker starts a few cycles late,
-    // because each value block arrives behind its key block. The output of a
+    // Start the stream from idle four times, after idle times one cycle
+    // apart. At 16 lanes the query of a restarting head is held back until its first
+    // beats wait in the buffer, as in a running stream. The output of a
     // restarting head and of the head after it is taken at once.
     for (int r = 0; r <= RESTARTS; r++) begin
       restart[r] = r * plan_heads / (RESTARTS + 1);
-      if (r > 0) begin
-        u_north.plan_idle_before[restart[r]] = IDLE_RESTART + r;
-      end
+      u_north.plan_idle_before[restart[r]] = IDLE_RESTART + r;
       u_east.plan_ready_mode[restart[r]] = READY_ALWAYS;
       u_east.plan_ready_mode[restart[r] + 1] = READY_ALWAYS;
     end
-    note($sformatf("sending case workload with %0d stops of %0d cycles or more on the north port", RESTARTS, IDLE_RESTART));
+    note($sformatf("sending case workload at %0d cycles a block, with %0d stops of %0d cycles or more on the north port, query lead %0d beats",
+                   BLOCK_CYCLES, RESTARTS, IDLE_RESTART, RESTART_LEAD));
     u_east.measure = 1'b1;
     u_west.gate_limit = 0;
     fork
@@ -568,9 +690,44 @@ module scutum_attn_tb;
     join
     count_heads(0, plan_heads);
     u_east.measure = 1'b0;
+
+    // report each restart from its first north beat to its first output
+    latency_low = 0;
+    latency_high = 0;
     for (int r = 0; r <= RESTARTS; r++) begin
+      latency = int'(u_east.first_offer[restart[r]] - plan_first_taken[restart[r]]) - BLOCK_CYCLES * u_east.plan_blocks[restart[r]];
+      note($sformatf("restart %0d at head %0d (%0d blocks): first output %0d cycles after its first beat, %0d beyond %0d a block",
+                     r, restart[r], u_east.plan_blocks[restart[r]], u_east.first_offer[restart[r]] - plan_first_taken[restart[r]],
+                     latency, BLOCK_CYCLES));
+      if (r == 0 || latency < latency_low) begin
+        latency_low = latency;
+      end
+      if (r == 0 || latency > latency_high) begin
+        latency_high = latency;
+      end
       if (!u_east.measured[restart[r] + 1]) begin
         fail($sformatf("the interval of head %0d, the second after a start of the stream, was not measured", restart[r] + 1));
+      end
+    end
+
+    // count measured blocks of each width pattern
+    for (int i = 0; i < 3; i++) begin
+      pattern_blocks[i] = 0;
+      pattern_measured[i] = 0;
+    end
+    for (int g = 0; g < plan_heads; g++) begin
+      for (int b = 0; b < u_east.plan_blocks[g]; b++) begin
+        pattern = pair_pattern(head_first_pair[case_first_head[id] + g] + b);
+        if (pattern >= 0) begin
+          pattern_blocks[pattern]++;
+          pattern_measured[pattern] += int'(u_east.measured[g]);
+        end
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("%0d of %0d blocks measured with %s", pattern_measured[i], pattern_blocks[i], pattern_name(i)));
+      if (pattern_measured[i] == 0) begin
+        fail($sformatf("no block measured with %s", pattern_name(i)));
       end
     end
 
@@ -580,10 +737,13 @@ module scutum_attn_tb;
       $display("FIGURE block_cycles_over %0d", u_east.largest_over);
     end
     $display("FIGURE blocks_measured %0d", u_east.blocks_measured);
+    $display("FIGURE offset_blocks_measured %0d", pattern_measured[1]);
+    $display("FIGURE restart_latency_min %0d", latency_low);
+    $display("FIGURE restart_latency_max %0d", latency_high);
     if (u_east.intervals_measured == 0) begin
       fail("no interval between heads could be measured");
     end else if (u_east.largest_over > 0) begin
-      fail($sformatf("a measured head took %0d cycles more than 128 a block", u_east.largest_over));
+      fail($sformatf("a measured head took %0d cycles more than %0d a block", u_east.largest_over, BLOCK_CYCLES));
     end
     if (u_east.blocks_measured < 64) begin
       fail($sformatf("only %0d blocks measured, at least 64 are needed", u_east.blocks_measured));
@@ -683,12 +843,33 @@ module scutum_attn_tb;
         plan_add(id, first_single, 1, READY_TRICKLE);
         plan_add(id, second_single, 1, READY_ALWAYS);
         u_north.plan_idle_before[0] = delay;
-        u_north.plan_idle_before[1] = spacing - int'(plan_stream_start[1]);
-        if (u_north.plan_idle_before[1] < 1) begin
-          fail($sformatf("head %0d has %0d beats, too many for a spacing of %0d cycles", first_single, plan_stream_start[1], spacing));
-          return;
-        end
-        run_plan(0, 2);
+        u_north.plan_idle_before[1] = 0;
+        u_north.abort = 1'b0;
+        u_west.abort = 1'b0;
+
+        // Start the second head a fixed time after the first, because at 8
+        // lanes kv_ready holds back the end of the first head
+        @(posedge core_clk);
+        #(core_period * 0.17);
+        fork
+          begin
+            fork
+              u_north.play(0, 1);
+              begin
+                repeat (delay + spacing) begin
+                  @(posedge core_clk);
+                end
+                #(core_period * 0.17);
+                if (u_north.running) begin
+                  fail($sformatf("head %0d is still being sent %0d cycles after its start", first_single, spacing));
+                end
+              end
+            join
+            u_north.play(1, 2);
+          end
+          u_west.play(0, 2);
+          u_east.expect_heads(0, 2);
+        join
         count_heads(0, 2);
       end
     end
@@ -740,29 +921,61 @@ module scutum_attn_tb;
     heads = case_heads[id];
     u_east.ready_percent = 90;
     plan_clear();
+    plan_add(id, 0, heads, READY_ALWAYS);
     plan_add(id, 0, heads, READY_RANDOM);
     plan_add(id, 0, heads, READY_RANDOM);
     u_west.hold_loads = 1'b1;
-    u_west.gate_limit = 1;
-    note("first pass: each query load released while the previous head streams");
+    u_west.gap_percent = 0;
+
+    // Each load of the first pass is sent whole while a block of an earlier
+    // head runs, four heads ahead, so no head waits for its query and every
+    // interval between heads of that pass is measured.
+    note($sformatf("first pass: each query load sent four heads ahead while blocks run, measured at %0d cycles a block", BLOCK_CYCLES));
+    u_west.gate_limit = 4;
+    u_east.measure = 1'b1;
+    u_east.measure_end = heads;
+    time_loads = 1'b1;
     fork
       run_plan(0, plan_heads);
       begin
-        for (int g = 1; g < heads; g++) begin
+        for (int g = 0; g < heads; g++) begin
+          wait (north_taken > plan_stream_start[g]);
+          repeat (20 + $urandom % (180 * 16 / LANES)) begin
+            @(posedge core_clk);
+          end
+          u_west.gate_limit = (g + 5 < heads) ? g + 5 : heads + 1;
+        end
+        time_loads = 1'b0;
+        note("second pass: each query load released while the previous head streams");
+        for (int g = heads + 1; g < 2 * heads; g++) begin
           wait (north_taken > plan_stream_start[g - 1]);
-          repeat (20 + $urandom % 180) begin
+          repeat (20 + $urandom % (180 * 16 / LANES)) begin
             @(posedge core_clk);
           end
           u_west.gate_limit = g + 1;
         end
-        note("second pass: query loads sent ahead into slots still in use");
+        note("third pass: query loads sent ahead into slots still in use");
         u_west.gate_limit = PLAN_DEPTH;
       end
     join
     count_heads(0, plan_heads);
+    u_east.measure = 1'b0;
+
     note($sformatf("%0d query loads met a slot still in use", busy_slot_loads));
     if (busy_slot_loads == 0) begin
       fail("no query load met a slot still in use");
+    end
+    note($sformatf("%0d loads with a free slot took at most %0d cycles beyond their %0d element words, %0d allowed",
+                   loads_timed, load_extra_most, LOAD_WORDS - 1, LOAD_EXTRA_LIMIT));
+    if (loads_timed < heads / 2) begin
+      fail($sformatf("only %0d query loads were timed", loads_timed));
+    end
+    $display("FIGURE query_block_cycles_over %0d", u_east.largest_over);
+    $display("FIGURE query_blocks_measured %0d", u_east.blocks_measured);
+    if (u_east.intervals_measured < heads / 2) begin
+      fail($sformatf("only %0d intervals between heads of the first pass measured", u_east.intervals_measured));
+    end else if (u_east.largest_over > 0) begin
+      fail($sformatf("a head of the first pass took %0d cycles more than %0d a block while query loads ran", u_east.largest_over, BLOCK_CYCLES));
     end
     check_snapshot("after the query loads");
   endtask

@@ -3,10 +3,10 @@
 
 module tb_east_monitor (
   input  logic        clk,
+  input  int          block_cycles,
   input  logic        out_valid,
   input  logic [63:0] out_data,
   output logic        out_ready,
-  input  logic        kv_valid,
   input  logic        checks_paused,
   input  logic        reset_done
 );
@@ -14,8 +14,6 @@ module tb_east_monitor (
   localparam int BEAT_DEPTH = 65536;
   localparam int PLAN_DEPTH = 4096;
   localparam int HEAD_BEATS = 32;
-  localparam int BLOCK_CYCLES = 128;
-  localparam int QUIET_BEFORE = 256;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -25,10 +23,10 @@ module tb_east_monitor (
   localparam int READY_SWEEP = 5;
   localparam int READY_TRICKLE = 6;
 
-  // Each swept head gets three drops of 32 cycles, 43 cycles apart, so 43
-  // heads cover every offset from 0 to 128 of a head's output. A 32-cycle
-  // drop fills the output FIFO past its stall level.
-  localparam int SWEEP_STEP = 43;
+  // Each swept head gets three drops of 32 cycles, a third of a block apart,
+  // so the swept heads cover every offset from 0 to a whole block of a head's
+  // output (43 heads at 128 cycles a block). A 32-cycle drop fills the output
+  // FIFO past its stall level.
   localparam int SWEEP_DROP = 32;
 
   // A trickled head is refused for its first 32 cycles, which fills the
@@ -73,13 +71,24 @@ module tb_east_monitor (
   int     sweep_offset;
   longint drop_start [3];
 
+  assign sweep_heads = (block_cycles + 3) / 3;
+
   // throughput measured at the ports
   logic   measure;
+  int     measure_end;
   logic   offered [PLAN_DEPTH];
   logic   measured [PLAN_DEPTH];
   longint first_offer [PLAN_DEPTH];
   longint last_refusal;
-  longint last_north_idle;
+
+  // A refused beat this long before the previous head's first offer can
+  // still delay the next one
+  int     quiet_before;
+
+  assign quiet_before = 2 * block_cycles;
+
+  // heads whose interval an idle north port stretches, marked by the test
+  logic   north_idle [PLAN_DEPTH];
   int     blocks_measured;
   int     intervals_measured;
   int     largest_over;
@@ -108,14 +117,13 @@ module tb_east_monitor (
     pattern_index = 0;
     ready_low_cycles = 0;
     refusals = 0;
-    sweep_heads = SWEEP_STEP;
     sweep_offset = 0;
     for (int i = 0; i < 3; i++) begin
       drop_start[i] = -1000;
     end
     measure = 1'b0;
+    measure_end = PLAN_DEPTH;
     last_refusal = -1000000;
-    last_north_idle = -1000000;
     blocks_measured = 0;
     intervals_measured = 0;
     largest_over = 0;
@@ -125,6 +133,7 @@ module tb_east_monitor (
       plan_ready_mode[i] = READY_ALWAYS;
       offered[i] = 1'b0;
       measured[i] = 1'b0;
+      north_idle[i] = 1'b0;
     end
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       beats[i] = {1'b1, 64'd0};
@@ -164,6 +173,7 @@ module tb_east_monitor (
     for (int head = first_head; head < end_head; head++) begin
       offered[head] = 1'b0;
       measured[head] = 1'b0;
+      north_idle[head] = 1'b0;
     end
     beat_in_head = 0;
     heads_received = 0;
@@ -187,9 +197,12 @@ module tb_east_monitor (
     int over;
 
     if (head > head_first && offered[head - 1]) begin
-      window_start = first_offer[head - 1] - QUIET_BEFORE;
-      if (last_refusal < window_start && last_north_idle < window_start) begin
-        over = int'(cycle - first_offer[head - 1]) - BLOCK_CYCLES * plan_blocks[head];
+      window_start = first_offer[head - 1] - quiet_before;
+      if (last_refusal < window_start && !north_idle[head]) begin
+        over = int'(cycle - first_offer[head - 1]) - block_cycles * plan_blocks[head];
+        if (over > 0) begin
+          $display("%t east: head %0d of %0d blocks offered %0d cycles late", $realtime, head, plan_blocks[head], over);
+        end
         if (intervals_measured == 0 || over > largest_over) begin
           largest_over = over;
         end
@@ -210,12 +223,12 @@ module tb_east_monitor (
         ready = ($urandom % 100) < ready_percent;
       end
       READY_BURSTS: begin
-        // Calm stretches of 1,000 to 2,000 cycles alternate with noisy ones of
-        // 60 to 200. Shorter calm stretches leave too few intervals without
-        // a refused beat to measure 64 blocks.
+        // Calm stretches of 8 to 16 blocks alternate with noisy ones of 60
+        // to 200 cycles. Shorter calm stretches leave too few intervals
+        // without a refused beat to measure 64 blocks.
         if (phase_left <= 0) begin
           phase_noisy = !phase_noisy;
-          phase_left = phase_noisy ? 60 + $urandom % 141 : 1000 + $urandom % 1001;
+          phase_left = phase_noisy ? 60 + $urandom % 141 : (1000 + $urandom % 1001) * block_cycles / 128;
           burst_left = 0;
         end
         phase_left--;
@@ -275,20 +288,17 @@ module tb_east_monitor (
       last_refusal = cycle;
       refusals++;
     end
-    if (!kv_valid) begin
-      last_north_idle = cycle;
-    end
 
     // note the first offer of a head
     if (out_valid === 1'b1 && head_next < head_end && beat_in_head == 0 && !offered[head_next]) begin
       offered[head_next] = 1'b1;
       first_offer[head_next] = cycle;
-      if (measure) begin
+      if (measure && head_next < measure_end) begin
         measure_interval(head_next);
       end
-      if (plan_ready_mode[head_next] == READY_SWEEP && sweep_offset < SWEEP_STEP) begin
+      if (plan_ready_mode[head_next] == READY_SWEEP && sweep_offset < sweep_heads) begin
         for (int i = 0; i < 3; i++) begin
-          drop_start[i] = cycle + 1 + sweep_offset + i * SWEEP_STEP;
+          drop_start[i] = cycle + 1 + sweep_offset + i * sweep_heads;
         end
         sweep_offset++;
       end
