@@ -200,7 +200,21 @@ check-scripts: $(PLACED) | $(LOGS)
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/scutum_attn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) check-lanes
 	$(MAKE) ci-flow
+
+# Bench at the other LANES value and the stall assertions
+# The short runs repeat at 16 lanes. The stall run must then fail at 8 lanes
+# on a copy of the RTL whose unpacker output register ignores the stall.
+LANES_DIR := build/checks/lanes
+.PHONY: check-lanes
+check-lanes:
+	scripts/bench_lanes.sh 16 $(LANES_DIR)/16 "+test=workload +seed=1" "+test=stall +seed=5" \
+	  "+test=query +seed=7" "+test=widths +seed=3" "+test=arith +seed=4"
+	! BAD_FILE=unpack_core.sv BAD_SED="s/assign out_load = stage_valid && out_free && !stall;/assign out_load = stage_valid \&\& out_free;/" \
+	  scripts/bench_lanes.sh 8 $(LANES_DIR)/unstalled "+test=stall +seed=5" > $(LANES_DIR)/unstalled.log 2>&1
+	grep -E "Assertion failed in .*_held" $(LANES_DIR)/unstalled/run.test=stall,seed=5.log
+	@echo "check-lanes: the short runs passed at 16 lanes, and the unstalled copy failed its assertion"
 
 # CI: synthesis through global placement
 # The stages stop on a constraint that matches nothing, an unconstrained

@@ -13,7 +13,8 @@ and the SCUTUM-ATTN specification carries each fix.
 
 The runs in the last column are runs of the top-level testbench, selected with
 ``+test=NAME``. The workload run prints ``FIGURE block_cycles_over``, the
-largest excess of a measured block over 128 cycles, which must be 0 wherever
+largest excess of a measured block over 128 x 16 / ``LANES`` cycles (256 at
+the built value of 8 lanes), which must be 0 wherever
 the table names it. CI runs the flow through global placement together with
 the floorplan check.
 
@@ -120,10 +121,11 @@ the floorplan check.
      - A 32-word query load written on back-to-back cycles holds the query
        SRAM's only port for 28 cycles beyond what the element stream's
        read-data register covers, so a block takes up to 156 cycles.
-     - The element stream has a fixed read slot, one cycle in four. The
-       loader writes in the other cycles through a one-word holding register.
+     - The element stream has a fixed read slot, one cycle in four at 16
+       lanes and one in eight at 8 lanes. The loader writes in the other
+       cycles through a one-word holding register.
      - ``query``, with ``query_valid`` held high through a whole load during a
-       block and no block over 128 cycles
+       block and no block over its length (``query_block_cycles_over`` 0)
    * - R12
      - moderate
      - A 10 um channel between the value SRAMs has about 504 um2 of rows, and
@@ -174,9 +176,13 @@ the floorplan check.
        its key block, so the value unpacker starts late and the first blocks
        of a restart take two cycles more than 128.
      - None. The input side is the one that stalls here, so the throughput
-       requirement does not apply. The workload run measures a restart only
-       once 40 beats of its first head are buffered.
-     - ``workload``, three idle stops of about 700 cycles
+       requirement does not apply. At 16 lanes the workload run measures a
+       restart only once 40 beats of its first head are buffered. At the
+       built value of 8 lanes the north port delivers twice what the
+       unpackers use, and the first block of every restart is measured and
+       takes 256 cycles.
+     - ``workload``, four cold restarts after idle stops of 1,400 cycles at
+       8 lanes
 
 The review also raised points that it could not show failing: the free
 entries that a registered ``kv_ready`` needs for beats in flight, a torn read
