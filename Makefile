@@ -163,6 +163,12 @@ clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
 	  CORNERS=$$corner ODB=$(CLOCK_TREE_ODB) $(CHECK) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
 	done
 
+# Feed points of the top's M8 straps for the static drop analysis, written
+# into signoff/scutum_attn.power.toml from the power grid
+.PHONY: feed-points
+feed-points: $(BUILD_DIR)/4_pdn.odb
+	ODB=$< OUT=signoff/scutum_attn.power.toml $(CHECK) scripts/feed_points.tcl
+
 # Checks of the targets
 checks: check-outline check-vt check-floorplan
 
