@@ -180,7 +180,9 @@ the floorplan check.
        restart only once 40 beats of its first head are buffered. At the
        built value of 8 lanes the north port delivers twice what the
        unpackers use, and the first block of every restart is measured and
-       takes 256 cycles.
+       takes 256 cycles. Every second restart holds its query back until 40
+       beats are in, so the value unpacker's lead falls to its minimum of 62
+       cycles and a late block start shows at the east port.
      - ``workload``, four cold restarts after idle stops of 1,400 cycles at
        8 lanes
 

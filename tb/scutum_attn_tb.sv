@@ -30,9 +30,12 @@ module scutum_attn_tb;
   // lanes the north port only just keeps up with the blocks, so each value
   // block of a cold restart arrives behind its key block and the first blocks
   // run two cycles late, which the design review accepts (R17). At 8 lanes
-  // the port can send twice what the blocks use, so a restart is measured
-  // from its first beat with the query already loaded.
-  localparam int RESTART_LEAD = (LANES == 16) ? 40 : 0;
+  // the port can send twice what the blocks use, so odd restarts are
+  // measured from their first beat with the query already loaded. Even
+  // restarts hold the query back, so the value unpacker's lead settles at
+  // its minimum of 62 cycles and the key unpacker paces every later block. A
+  // block that starts a cycle late then reaches the east port late.
+  localparam int RESTART_LEAD = 40;
 
   // Spacing of two one-block heads on the north port, from the first beat of
   // one to the first beat of the other (300 cycles at 16 lanes, 428 at 8).
@@ -201,6 +204,10 @@ module scutum_attn_tb;
   int   expect_heads = 0;
   logic [3:0] expect_status = 4'h0;
   logic status_exact = 1'b1;
+
+  function automatic int restart_lead(input int index);
+    return (LANES == 16 || index % 2 == 0) ? RESTART_LEAD : 0;
+  endfunction
 
   function automatic int total_errors();
     return errors + u_north.error_count + u_west.error_count + u_east.error_count + u_ring.error_count;
@@ -666,24 +673,25 @@ module scutum_attn_tb;
     plan_add(id, 0, case_heads[id], READY_BURSTS);
 
     // Start the stream from idle four times, after idle times one cycle
-    // apart. At 16 lanes the query of a restarting head is held back until its first
-    // beats wait in the buffer, as in a running stream. The output of a
-    // restarting head and of the head after it is taken at once.
+    // apart. The query of a restarting head is held back until its first
+    // beats wait in the buffer, as in a running stream, at every restart at
+    // 16 lanes and at even ones at 8. The output of a restarting head and of
+    // the head after it is taken at once.
     for (int r = 0; r <= RESTARTS; r++) begin
       restart[r] = r * plan_heads / (RESTARTS + 1);
       u_north.plan_idle_before[restart[r]] = IDLE_RESTART + r;
       u_east.plan_ready_mode[restart[r]] = READY_ALWAYS;
       u_east.plan_ready_mode[restart[r] + 1] = READY_ALWAYS;
     end
-    note($sformatf("sending case workload at %0d cycles a block, with %0d stops of %0d cycles or more on the north port, query lead %0d beats",
-                   BLOCK_CYCLES, RESTARTS, IDLE_RESTART, RESTART_LEAD));
+    note($sformatf("sending case workload at %0d cycles a block, with %0d stops of %0d cycles or more on the north port",
+                   BLOCK_CYCLES, RESTARTS, IDLE_RESTART));
     u_east.measure = 1'b1;
     u_west.gate_limit = 0;
     fork
       run_plan(0, plan_heads);
       begin
         for (int r = 0; r <= RESTARTS; r++) begin
-          wait (north_taken >= plan_stream_start[restart[r]] + RESTART_LEAD);
+          wait (north_taken >= plan_stream_start[restart[r]] + restart_lead(r));
           u_west.gate_limit = (r < RESTARTS) ? restart[r + 1] : PLAN_DEPTH;
         end
       end
@@ -696,9 +704,9 @@ module scutum_attn_tb;
     latency_high = 0;
     for (int r = 0; r <= RESTARTS; r++) begin
       latency = int'(u_east.first_offer[restart[r]] - plan_first_taken[restart[r]]) - BLOCK_CYCLES * u_east.plan_blocks[restart[r]];
-      note($sformatf("restart %0d at head %0d (%0d blocks): first output %0d cycles after its first beat, %0d beyond %0d a block",
-                     r, restart[r], u_east.plan_blocks[restart[r]], u_east.first_offer[restart[r]] - plan_first_taken[restart[r]],
-                     latency, BLOCK_CYCLES));
+      note($sformatf("restart %0d at head %0d (%0d blocks, query after %0d beats): first output %0d cycles after its first beat, %0d beyond %0d a block",
+                     r, restart[r], u_east.plan_blocks[restart[r]], restart_lead(r),
+                     u_east.first_offer[restart[r]] - plan_first_taken[restart[r]], latency, BLOCK_CYCLES));
       if (r == 0 || latency < latency_low) begin
         latency_low = latency;
       end
