@@ -29,6 +29,11 @@ hierarchy -check -top $top
 chformal -remove
 yosys proc
 
+# Drop the wires that only the assertions read
+# A stall-hold assertion reads its stage registers through one bus, and
+# that bus would otherwise lend its name to their flops.
+opt_clean -purge
+
 # Keep the registers marked keep
 # Every unit holds its own stall and reset flops and every synchronizer its
 # two stages. They are equal by design, and opt_merge folds equal flops unless
