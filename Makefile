@@ -157,9 +157,12 @@ final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)
 	  head -9 $(BUILD_DIR)/reports/6_final_timing_$$corner.txt; \
 	done
 
+# The routed block is timed from the views' SPEF of each corner, so make
+# views first; the report stops where that file is missing or older than the
+# database.
 CLOCK_TREE_ODB ?= $(BUILD_DIR)/6_final.odb
 clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
-	for corner in SS FF TT; do \
+	for corner in SS FF; do \
 	  CORNERS=$$corner ODB=$(CLOCK_TREE_ODB) $(CHECK) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
 	done
 
@@ -292,7 +295,7 @@ check-stall: $(STALL_ODB)
 signoff: gds
 	status=0; \
 	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in checks check-scan check-four-state check-stall clock-tree-report views picture; do \
+	for target in checks check-scan check-four-state check-stall views clock-tree-report picture; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -1,9 +1,24 @@
 # Timing repair on the routed block (ECO)
-# The routed block is extracted, setup is repaired at SS and hold at both
-# corners, as in the clock tree and global routing steps, and only the nets
-# whose cells were added, resized or moved are routed again. Where nothing is
-# left to repair, the routed block is saved unchanged as the final one.
+# The routed block is extracted, setup is repaired at SS and hold at FF, as in
+# the clock tree and global routing steps, and only the nets whose pins were
+# added, removed or moved are routed again. Where nothing is left to repair,
+# the routed block is saved unchanged as the final one.
 source [file dirname [info script]]/setup.tcl
+
+# Extract the routed wires in a session of their own
+# Extraction rewrites every wire of the block in its own order and drops the
+# router's patches (kv_data[103] went from 55 wire entries to 22). Detailed
+# routing on wires so rewritten lost the connections of 12,311 nets that the
+# repair had not touched and crashed (eco-1), so the repair session below
+# never extracts before it has saved the routes.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $build/10_route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/10_route.spef
+  exit
+}
+exec env ECO_EXTRACT=1 openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
 
 read_db $build/10_route.odb
 set ::clock_tree_built 1
@@ -12,20 +27,12 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# Save the routed block's DEF before extraction
-# Extraction drops the router's patches, and a DEF written after it left 14
-# M2 patches out of the GDS (lvs on route-8).
-write_def $build/10_route.def
-
-# Extract the routed wires
-# The platform has one set of extraction rules, read for every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/10_route.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $build/10_route.spef
 }
+
+# Save the routed block's DEF
+write_def $build/10_route.def
 
 proc save_picture {} {
   global build
@@ -36,18 +43,22 @@ proc save_picture {} {
     $build/6_final.png
 }
 
+# Report worst slack in the functional mode and with scan_en released
 proc report_slack {label} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps, worst hold with scan_en free %.1f ps" \
+    $label $setup $hold $shift_hold]
+  return [list $setup $hold $shift_hold]
 }
-lassign [report_slack "before repair"] setup hold
+set before_slack [report_slack "before repair"]
+lassign $before_slack setup hold shift_hold
 
 # Repair only what fails
-# ECO_REPAIR = 0 saves the routed block unchanged. The repair's detailed
-# routing crashed on route-8 (eco-1), so make runs without it by default.
-if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0)} {
+if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0 && $shift_hold >= 0)} {
   puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
   file copy -force $build/10_route.odb $build/6_final.odb
   file copy -force $build/10_route.def $build/6_final.def
@@ -57,22 +68,37 @@ if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0)} {
   exit
 }
 
-# Note each cell's master and place
-set before {}
+# Note each cell's master, place and status, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
 global_route -start_incremental
+
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
-# scan_en is released so that the scan links between flops get their hold
-# buffers, and its own paths are left out: both sign-off modes hold it
-# constant, so no path from it is timed there. The false path stays, and
-# changes nothing once scan_en is held at 0 again.
-if {$hold < 0} {
+
+# Repair hold with scan_en released
+# The scan links between flops then get their hold buffers, and scan_en's own
+# paths are left out: both sign-off modes hold it constant, so no path from it
+# is timed there.
+if {$hold < 0 || $shift_hold < 0} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -81,23 +107,70 @@ if {$hold < 0} {
   set_dont_use $delay_cells
   set_case_analysis 0 [get_ports scan_en]
 }
-detailed_placement
 
-# Take the wires off every net of a new, resized or moved cell
-set changed 0
-set nets {}
+# Find the cells that repair added, resized or swapped
+# A swap between Vt flavours keeps the footprint and pins, so it needs no
+# new wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|SL)$} $master_name {} name
+  return $name
+}
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name added
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  lassign [dict get $cells_before $name] old_master
+  if {[footprint $old_master] ne [footprint $master]} {
+    dict set changed_cells $name resized
+  }
+}
+
+# Legalize only the new and resized cells
+# Every other placed cell is locked, so that no cell moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && ![dict exists $changed_cells $name]} {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    lassign [dict get $cells_before $name] old_master x y orient
+    if {[lrange $now 1 end] ne [list $x $y $orient]} {
+      error "eco: locked cell $name moved"
     }
+  }
+}
+
+# Take the wires off every net whose pins were added, removed or moved
+set nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {
@@ -106,29 +179,54 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $nets] nets to route again"
+puts "eco: [dict size $changed_cells] cells added or resized, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 
-# Route the changed nets and fill again
+# Route the changed nets and stop on any marker
 detailed_route \
   -output_drc $reports/11_eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+set markers 0
+if {[file exists $reports/11_eco_drc.rpt]} {
+  set report [open $reports/11_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "eco: $markers routing markers"
+if {$markers > 0} {
+  error "eco: detailed routing left $markers markers ($reports/11_eco_drc.rpt)"
+}
 write_db $build/11_eco_unfilled.odb
+
+# Fill the empty sites again
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+write_db $build/11_eco.odb
+write_def $build/11_eco.def
+write_verilog $build/11_eco.v
 save_picture
 
 # Time the repaired block
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/11_eco.spef
 foreach corner $timing_corners {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/11_eco.spef
 }
-report_slack "after repair"
+set after_slack [report_slack "after repair"]
+
+# Keep the repair only if no slack got worse below zero
+foreach label {setup hold "hold with scan_en free"} before $before_slack after $after_slack {
+  if {$after < 0 && $after < $before} {
+    error [format "eco: worst %s fell from %.1f to %.1f ps" $label $before $after]
+  }
+}
+file copy -force $build/11_eco.odb $build/6_final.odb
+file copy -force $build/11_eco.def $build/6_final.def
+file copy -force $build/11_eco.v $build/6_final.v
+file copy -force $build/11_eco.spef $build/6_final.spef
+file mtime $build/6_final.odb [clock seconds]

@@ -25,13 +25,37 @@ global_route -congestion_iterations 30 \
 # scan_en released, as in the clock tree step. The moved cells are then
 # legalized and their nets routed again.
 estimate_parasitics -global_routing
+
+# Repair slew and capacitance with a margin
+# The placement estimate showed no pin over Liberty's 320 ps, and no step
+# repaired them after it. At the global routes ten pins were over, and
+# detailed routing then grew the wire of one u_kv_ingress/u_pool net from
+# 15.9 to 20.1 fF, which took its far loads from 256 to 331 ps at SS
+# (signoff-1). The 25% margin covers that growth.
+repair_design -slew_margin 25 -cap_margin 10
+
+# Repair setup at SS
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+
+# Repair hold to 15 ps, without the paths from scan_en
+# The global routes read hold at FF 4 to 20 ps better than the extracted
+# routes on the ingress SRAMs' write data and on scan links, where a 3 ps
+# margin left 38 endpoints up to 7.7 ps short at sign-off (signoff-3). A
+# 15 ps margin left 2 of them short on that block, and a 20 ps one cost 8,300
+# hold buffers, so the ECO stage repairs the last few on the extracted
+# routes. Both sign-off modes hold scan_en constant, so its own paths are
+# false here, as in the ECO stage.
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair slew again after the hold buffers
+# The hold buffers load some nets past the slew limit again.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_incremental.rpt

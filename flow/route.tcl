@@ -5,6 +5,35 @@ read_db $build/9_global_route.odb
 read_guides $build/9_global_route.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Connect the supply pins of the port buffers
+# global_connect skips a cell marked dont_touch (ODB-0383), and the port
+# buffers carry that mark from scan stitching on, so their supply pins are
+# joined here with the mark lifted for the moment.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch false
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch true
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins left unconnected"
+}
+puts "route: supply pins of [llength $held] dont_touch cells connected"
+
 # Route on M2 to M7
 detailed_route \
   -output_drc $reports/10_route_drc.rpt \

@@ -228,6 +228,27 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
+
+# Buffer every data input
+# Synthesis leaves the inputs on logic pins, and the hold buffers of the
+# clock tree step covered a port only where it had one load (out_ready and
+# ring_in_valid kept a logic load). buffer_ports runs here, once scan_in and
+# scan_en are connected and scan_en is free of case analysis, which it would
+# skip. dont_touch on each buffer and its port net keeps the later repairs
+# from removing the buffer or putting logic ahead of it.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      error "input [get_name $port] reaches [$buffer getName] with no port buffer"
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -8,17 +8,20 @@ if {[llength $timing_corners] != 1} {
   error "load exactly one corner (CORNERS), not $timing_corners"
 }
 set corner [lindex $timing_corners 0]
-set stage [file rootname [file tail $::env(ODB)]]
+set odb $::env(ODB)
+set stage [file rootname [file tail $odb]]
 puts "clock_tree_report: $stage at $corner"
-read_db $::env(ODB)
+read_db $odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
 
 # Annotate the wires
-# A SPEF is read when one is given. Otherwise a routed database is
-# extracted, and a placed one is estimated with the clock wires on M5, as the
-# tree was built.
-source $platform_dir/setRC.tcl
+# A routed block is timed from the extracted SPEF of this corner, by default
+# the hand-off views' file beside the database. Extraction alone leaves the
+# timer without wire parasitics, which read the tree 108 ps short at SS, so a
+# routed block without its SPEF stops here. A placed block is estimated with
+# the clock wires on M5, as the tree was built.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -26,16 +29,72 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {[info exists ::env(SPEF)]} {
-  if {![file exists $::env(SPEF)]} {
-    error "no parasitics file $::env(SPEF)"
+if {$routed} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    set spef $::env(SPEF)
+  } else {
+    set spef [file join [file dirname $odb] views scutum_attn_$corner.spef]
   }
-  read_spef $::env(SPEF)
-  set source "[file tail $::env(SPEF)]"
-} elseif {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set source extracted
+  if {![file exists $spef]} {
+    error "routed database $odb but no parasitics file $spef (set SPEF, or make views first)"
+  }
+  if {[file mtime $spef] < [file mtime $odb]} {
+    error "parasitics file $spef is older than $odb"
+  }
+  read_spef -corner $corner $spef
+  set source [file tail $spef]
+
+  # Check that every clock net is annotated
+  # The tree builder's dummy loads drive no net, so they stay unannotated.
+  set clock_nets {}
+  set queue {}
+  foreach port {core_clk ring_clk} {
+    lappend queue [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  set missing {}
+  foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+    set name [string trim $line]
+    if {[regexp {^Found} $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$pin ne "NULL"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      error "unannotated driver $name is in neither the netlist nor the ports"
+    }
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      lappend missing $name
+    }
+  }
+  puts "clock_tree_report: [dict size $clock_nets] clock nets, [lindex [split $annotation] 1] drivers without parasitics, [llength $missing] of them on the clock tree"
+  if {[llength $missing]} {
+    error "[llength $missing] clock drivers have no parasitics in $spef, first [lindex $missing 0]"
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -77,7 +136,7 @@ set report_file $reports/clock_tree_${stage}_$corner.txt
 set report [open $report_file w]
 puts $report "Clock tree of $stage at $corner, parasitics from $source, latencies in ps"
 puts $report ""
-puts $report [format "%-9s %-10s %6s %8s %8s %8s %8s %12s" clock sinks count min mean max skew ports_to_mean]
+puts $report [format "%-9s %-15s %6s %8s %8s %8s %8s %8s" clock sinks count min mean max skew to_mean]
 foreach clock {core_clk ring_clk} {
   set flops {}
   set macros {}
@@ -95,27 +154,33 @@ foreach clock {core_clk ring_clk} {
   }
   set values [lmap flop $flops {lindex $flop 1}]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set port_offset 0.0
-  set port_count 0
+  set ports {}
   foreach flop $flops {
     if {[dict exists $port_registers [lindex $flop 0]]} {
-      set port_offset [expr {max($port_offset, abs([lindex $flop 1] - $mean))}]
-      incr port_count
+      lappend ports [lindex $flop 1]
     }
   }
-  set min [tcl::mathfunc::min {*}$values]
-  set max [tcl::mathfunc::max {*}$values]
-  puts $report [format "%-9s %-10s %6d %8.1f %8.1f %8.1f %8.1f %12s" $clock registers [llength $values] \
-    $min $mean $max [expr {$max - $min}] [format "%.1f (%d)" $port_offset $port_count]]
-  if {[llength $macros]} {
-    set macro_min [tcl::mathfunc::min {*}$macros]
-    set macro_max [tcl::mathfunc::max {*}$macros]
-    puts $report [format "%-9s %-10s %6d %8.1f %8.1f %8.1f %8.1f %12s" $clock "SRAM pins" [llength $macros] \
-      $macro_min [expr {[tcl::mathop::+ {*}$macros] / [llength $macros]}] $macro_max \
-      [expr {$macro_max - $macro_min}] -]
+  set rows [list registers $values]
+  if {[llength $ports]} {
+    lappend rows "port registers" $ports
   }
-  puts [format "clock_tree_report: %s %d registers, insertion %.1f ps, skew %.1f ps, port registers within %.1f ps of the mean" \
-    $clock [llength $values] $mean [expr {$max - $min}] $port_offset]
+  if {[llength $macros]} {
+    lappend rows "SRAM pins" $macros
+  }
+  foreach {kind list} $rows {
+    set low [tcl::mathfunc::min {*}$list]
+    set high [tcl::mathfunc::max {*}$list]
+    puts $report [format "%-9s %-15s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $kind [llength $list] $low \
+      [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] $high [expr {$high - $low}] \
+      [expr {max($high - $mean, $mean - $low)}]]
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  set port_offset 0.0
+  foreach value $ports {
+    set port_offset [expr {max($port_offset, abs($value - $mean))}]
+  }
+  puts [format "clock_tree_report: %s %d registers, insertion %.1f ps, skew %.1f ps, %d port registers within %.1f ps of the mean" \
+    $clock [llength $values] $mean $skew [llength $ports] $port_offset]
 }
 
 # Add the worst clock pin slew of registers and SRAMs
