@@ -891,20 +891,20 @@ Size
 ~~~~
 
 ``LANES`` was set from a trial synthesis of both values with the same script
-and settings. The whole RTL gave 89,989 cells at 16 lanes and 73,269 at 8
+and settings. The whole RTL gave 89,832 cells at 16 lanes and 72,786 at 8
 lanes, so the block is built at 8 lanes, the value nearer the requirements'
 figure of about 50,000 cells. The planned size of the block is therefore
-73,269 synthesized cells (9,888.0 um2 before scan). The units that do not
-scale with the lanes (ingress, softmax, output stage) hold 27,824 cells at
-both values, about twice the plan's estimate for them. The count of every
+72,786 synthesized cells (9,850.6 um2 before scan). The units that do not
+scale with the lanes (ingress, softmax, output stage) hold about 27,800
+cells at both values, about twice the plan's estimate for them. The count of every
 unit at both values is in the run record synth-2.
 
 Outline
 ~~~~~~~
 
 With every flip-flop swapped for its SDFH scan flop the 8-lane cells take
-10,851.8 um2, and the eight macros take 4,377.3 um2. At 54% the core must
-hold 15,229.1 / 0.54 = 28,202.0 um2. A 3:2 die with a margin of 1.08 um on
+10,814.4 um2, and the eight macros take 4,377.3 um2. At 54% the core must
+hold 15,191.7 / 0.54 = 28,132.8 um2. A 3:2 die with a margin of 1.08 um on
 every side (a whole number of rows and sites, so both edges stay on the
 grid) then gives the outline below.
 
@@ -916,14 +916,14 @@ grid) then gives the outline below.
      - height (um)
      - area (um2)
    * - die
-     - 208.602
-     - 139.050
-     - 29,006.1
+     - 208.170
+     - 138.780
+     - 28,889.8
    * - core
-     - 206.442
-     - 136.890
-     - 28,259.8
+     - 206.010
+     - 136.620
+     - 28,145.1
 
-The starting utilization is 53.89%. A value SRAM (84 um) with its halos
+The starting utilization is 53.98%. A value SRAM (84 um) with its halos
 leaves about 50 um of rows below it, and the accumulator stands east of VB
 at the north edge, as in the plan.
