@@ -57,8 +57,19 @@ proc report_slack {label} {
 set before_slack [report_slack "before repair"]
 lassign $before_slack setup hold shift_hold
 
+# Count the pins over Liberty's slew and capacitance limits at either corner
+proc electrical_violations {label} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count [regexp -all {VIOLATED} $text]
+  puts "eco $label: $count slew and capacitance violations"
+  return $count
+}
+set electrical [electrical_violations "before repair"]
+
 # Repair only what fails
-if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0 && $shift_hold >= 0)} {
+if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $electrical == 0)} {
   puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
   file copy -force $build/10_route.odb $build/6_final.odb
   file copy -force $build/10_route.def $build/6_final.def
@@ -89,6 +100,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires
+# Routing can grow a net past the limit at FF alone (37 pins of one softmax
+# multiplier net at 337 ps against 320 ps in signoff-4, 316 ps at SS).
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -218,6 +236,10 @@ foreach corner $timing_corners {
   read_spef -corner $corner $build/11_eco.spef
 }
 set after_slack [report_slack "after repair"]
+set electrical_after [electrical_violations "after repair"]
+if {$electrical_after > $electrical} {
+  error "eco: slew and capacitance violations rose from $electrical to $electrical_after"
+}
 
 # Keep the repair only if no slack got worse below zero
 foreach label {setup hold "hold with scan_en free"} before $before_slack after $after_slack {
