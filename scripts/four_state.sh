@@ -33,8 +33,10 @@ module ICGx1_ASAP7_75t_L(output wire GCLK, input wire CLK, input wire ENA, input
 EOF
 
 # Compile
+# Icarus has no concurrent assertions, so the stall-hold assertions are
+# left to the Verilator bench.
 echo "four-state: compiling ${#sources[@]} RTL files from $rtl"
-iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb \
+iverilog -g2012 -gsupported-assertions -o "$work/four_state.vvp" -s four_state_tb \
   "$work/icg_model.sv" "${macros[@]}" "${sources[@]}" scripts/four_state.sv \
   > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "iverilog failed"; }
 
