@@ -13,8 +13,8 @@ Outline and pins
 ----------------
 
 The outline is a 3:2 rectangle sized for a starting utilization of 54%. The
-die is 225.612 x 150.390 um (33,929.8 um2) and the core 223.452 x
-148.230 um. The outline is fixed with the RTL freeze. Signals route on M1
+die is 208.170 x 138.780 um (28,889.8 um2) and the core 206.010 x
+136.620 um. The outline is fixed with the RTL freeze. Signals route on M1
 to M7 inside the block, and M8 and M9 are left to the top.
 
 .. list-table::
@@ -126,8 +126,10 @@ Because the budgets count from the mean clock arrival at the registers, the
 block's insertion delay does not eat into them. You must balance it in the
 top, so that the mean arrival at the block's registers lines up with the
 clock at the neighbours' registers. The port registers are held close to the
-mean. The figures below come from the sign-off run on the routed and
-extracted block (run signoff-3), one corner at a time.
+mean. The figures at SS and FF below come from the project's clock tree
+report (``make clock-tree-report``) on the routed block with the SPEF of the
+hand-off views, one corner at a time, and equal those of the sign-off run
+(run signoff-4). The TT figures are the sign-off run's.
 
 .. list-table:: Insertion delay and port-register skew
    :header-rows: 1
@@ -135,35 +137,40 @@ extracted block (run signoff-3), one corner at a time.
    * - clock
      - corner
      - insertion delay (mean arrival)
+     - register skew
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 355.8 ps
-     - 33.6 ps
+     - 343.0 ps
+     - 73.6 ps
+     - 44.2 ps
    * - ``core_clk``
      - TT
-     - 263.6 ps
-     - 35.3 ps
+     - 254.0 ps
+     - not measured
+     - 33.8 ps
    * - ``core_clk``
      - FF
-     - 211.6 ps
-     - 36.9 ps
+     - 204.0 ps
+     - 45.9 ps
+     - 27.0 ps
    * - ``ring_clk``
      - SS
-     - 85.0 ps
-     - 4.2 ps
+     - 88.0 ps
+     - 10.6 ps
+     - 5.8 ps
    * - ``ring_clk``
      - TT
-     - 63.2 ps
-     - 4.1 ps
+     - 65.6 ps
+     - not measured
+     - 5.7 ps
    * - ``ring_clk``
      - FF
-     - 51.4 ps
-     - 4.2 ps
+     - 53.6 ps
+     - 10.8 ps
+     - 5.9 ps
 
-The register skew of ``core_clk`` is 95.8 ps at SS, and the worst register
-clock-pin slew is 47.4 ps at TT. Inside the block, hold still misses by up
-to 7.7 ps at FF on 38 endpoints, which the block's open items list.
+The worst register clock-pin slew is 44.2 ps at TT.
 
 Resets
 ------
@@ -217,16 +224,19 @@ grid is sparser over the block, the block's IR-drop figure no longer holds.
 
 The block's limit is a static IR drop of 3% per rail, measured from those
 feed points. The drop in the top's own M8 and M9 grid adds to it. The
-analysis takes 3 mW for each of the two 256x128 SRAMs and 1.5 mW for each of
-the six other SRAMs, 15 mW for the eight macros, with the cells at the
-activity of the testbench's workload run.
+analysis takes the cells at the activity of the testbench's workload run.
+For the macros it adds 3 mW for each of the two 256x128 SRAMs and 1.5 mW for
+each of the six other SRAMs (15 mW in all) to the internal power that the
+macros' own Liberty views give (31.06 mW in run signoff-4). The macros are
+therefore counted at 46.06 mW, about three times the 15 mW of the
+requirements, and the drop figure is on the safe side.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view of the routed block into
 ``build/flow/views``, and ``make signoff`` builds them too (first built in
-run signoff-3). Each corner and mode is written in an OpenROAD session
+run signoff-4). Each corner and mode is written in an OpenROAD session
 of its own, so the FF views carry only FF delays.
 
 .. list-table::

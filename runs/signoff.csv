@@ -1,17 +1,22 @@
 name,figure,value
 scutum_attn,bench_block_cycles_over,0
-scutum_attn,bench_blocks_measured,126
-scutum_attn,bench_cycles,24207
-scutum_attn,cell_area_um2,15306.2
-scutum_attn,core_area_um2,33122.3
-scutum_attn,die_area_um2,33929.8
+scutum_attn,bench_blocks_measured,154
+scutum_attn,bench_cycles,48948
+scutum_attn,bench_offset_blocks_measured,48
+scutum_attn,bench_query_block_cycles_over,0
+scutum_attn,bench_query_blocks_measured,37
+scutum_attn,bench_restart_latency_max,422
+scutum_attn,bench_restart_latency_min,357
+scutum_attn,cell_area_um2,12634.7
+scutum_attn,core_area_um2,28145.1
+scutum_attn,die_area_um2,28889.8
 scutum_attn,excepted_endpoints,228
 scutum_attn,exceptions,10
-scutum_attn,hold_slack_ns,-0.007736
+scutum_attn,hold_slack_ns,0.00204
 scutum_attn,max_delays_ns,1.176
 scutum_attn,period_ns,1.176
-scutum_attn,power_mw,71.2577
-scutum_attn,setup_slack_ns,0.043602
-scutum_attn,synth_cells,89672
-scutum_attn,timed_endpoints,64992
-scutum_attn,wire_length_um,519405
+scutum_attn,power_mw,63.5935
+scutum_attn,setup_slack_ns,0.051267
+scutum_attn,synth_cells,72786
+scutum_attn,timed_endpoints,54592
+scutum_attn,wire_length_um,431504

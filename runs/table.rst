@@ -274,6 +274,105 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 74 of 368 windows)
      - 19,683
      - 59.9%
+   * - place-5
+     - detailed placement, 8 lanes, abandoned (flop names)
+     - 73,269
+     - 208.602 x 139.050
+     - 98.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 53.89% at the floorplan
+   * - cts-5
+     - clock tree, abandoned with place-5
+     - 73,269
+     - 208.602 x 139.050
+     - 16.1
+     - 0
+     - 10 hold buffers, not met
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - place-6
+     - detailed placement, 8 lanes
+     - 72,786
+     - 208.170 x 138.780
+     - 74.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 53.98% at the floorplan
+   * - cts-6
+     - clock tree with repair
+     - 72,786
+     - 208.170 x 138.780
+     - 14.9
+     - 0
+     - +5.0 (estimate)
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - route-9
+     - global routing with repair
+     - 72,786
+     - 208.170 x 138.780
+     - 4.7
+     - 0
+     - +13.4 at SS and FF (estimate)
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - route-10
+     - detailed routing
+     - 72,786
+     - 208.170 x 138.780
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - eco-3
+     - ECO stage on route-10, nothing repaired
+     - 72,786
+     - 208.170 x 138.780
+     - 51.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 12,635
+     - 60.9%
+   * - signoff-4
+     - whole sign-off on eco-3, SIGNOFF FAIL
+     - 72,786
+     - 208.170 x 138.780
+     - 51.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows); 36 pins over slew at FF
+     - 12,635
+     - 60.9%
+   * - eco-4
+     - ECO stage with slew repair on route-10
+     - 72,786
+     - 208.170 x 138.780
+     - 51.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 router markers, 0 slew violations
+     - not reported
+     - not reported
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -288,9 +387,16 @@ figures from cts-2 on rest on the placement estimate or the global routes,
 since the block was never extracted. The DRC figure of route-2 is the
 router's own count at its last pass, not a sign-off check.
 
-This session's runs are recorded in ``cts-3.rst`` (the balanced tree) and
-``route-3.rst`` (route-3 to route-8 and eco-1), and the whole sign-off runs on
-route-8 in ``signoff-1.rst``. cts-3 to route-5 were built at commit 485b78f,
+The 16-lane block's later runs are recorded in ``cts-3.rst`` (the balanced
+tree) and ``route-3.rst`` (route-3 to route-8 and eco-1), its whole sign-off
+runs in ``signoff-1.rst``, and the ECO stage's crash and fix in
+``eco-2.rst``. cts-3 to route-5 were built at commit 485b78f,
 cts-4 to route-8 at commits 007b637 and 62aeae9. Slack after route-8 comes
 from sign-off's extraction. The SRAMs' typical-only view still makes every
 slack figure an estimate.
+
+From place-5 on the block is built at 8 lanes. ``synth-2.rst`` gives the
+trial synthesis of both values and why place-5 and cts-5 were abandoned,
+``route-9.rst`` the 8-lane build from place-6 to eco-3, and
+``signoff-4.rst`` its whole sign-off run with eco-4 and signoff-5. Place-6 to
+route-10 were built at commits a218c6f to d86bbac, eco-4 at 841db9f.
