@@ -377,6 +377,13 @@ pipeline register and every pipeline clock-gate enable. One beat can still
 enter the FIFO in the cycle in which the next state rises, and none after,
 so the FIFO never overflows.
 
+Every stalled unit asserts in simulation that its stage registers keep
+their values in the cycle after its stall register is high, and
+``make check-stall`` confirms on the final netlist that every pipeline
+clock-gate enable lies in the one-cycle fan-out of its unit's stall
+register. The gates that this section and the section SRAM reads leave
+running are listed by the check.
+
 At 8 lanes the stall can rise between the two steps of a channel. The steps
 then wait in their stages, and the channel resumes with its second step in
 the cycle after the stall falls. A unit never restarts a channel.
