@@ -94,3 +94,29 @@ assertions; it passed with the supported assertions only (commit after
 run, because the ECO stage's new inputs started it again; the clock tree
 report was then run on this database by hand, and it equals sign-off's
 figures (343.0 ps, 73.6 ps, 44.2 ps at SS).
+
+signoff-5 and signoff-6
+-----------------------
+
+The ECO stage with the slew repair (eco-4, commit 841db9f) ran on a copy of
+the route-10 block, added one buffer, rerouted two nets to 0 markers and left
+0 slew and capacitance violations at SS and FF::
+
+    eco before repair: 36 slew and capacitance violations
+    eco: 1 cells added or resized, 2 nets to route again
+    eco: 0 routing markers
+    eco after repair: worst setup 51.3 ps, worst hold 2.0 ps, worst hold with scan_en free 2.0 ps
+    eco after repair: 0 slew and capacitance violations
+
+signoff-5 (``make signoff BUILD_DIR=build/flow5`` at commit 140376f) failed
+only on the five rows of ``signoff/pending`` written for signoff-3, which the
+command asks to remove, and the SLVT check found no placed netlist in the
+copied folder (``6_place.v`` had not been copied with the databases). With
+the rows removed and the file copied, signoff-6 at commit dbf19b5 rebuilt
+nothing before the sign-off command and ended::
+
+    SIGNOFF PASS scutum_attn: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slew at FF is now 279.5 ps at worst against 320 ps. Every other figure of
+the table above is unchanged, and every own check passed (``make signoff``
+exit status 0).

@@ -373,6 +373,28 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 router markers, 0 slew violations
      - not reported
      - not reported
+   * - signoff-5
+     - whole sign-off on eco-4, FAIL on stale pending rows
+     - 72,786
+     - 208.170 x 138.780
+     - 51.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 12,635
+     - 60.9%
+   * - signoff-6
+     - whole sign-off on eco-4, SIGNOFF PASS
+     - 72,786
+     - 208.170 x 138.780
+     - 51.3
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 12,635
+     - 60.9%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
