@@ -9,7 +9,7 @@ implemented flat on ASAP7 for 1,176 ps (850 MHz) at SS, with 8 lanes
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed block of run eco-3 (cells and signal wires,
+The picture is the routed block of run eco-4 (cells and signal wires,
 without the supply grid), written by `make picture`, which also draws the
 floorplan below with the macros named and the cells coloured by unit.
 
@@ -18,8 +18,8 @@ floorplan below with the macros named and the cells coloured by unit.
 ## Status
 
 The block is signed off: the whole `make signoff` run signoff-6 at 8 lanes
-gave SIGNOFF PASS, and every own check passed. `LANES` was set to 8 from a trial synthesis of both
-values (72,786 cells at 8 lanes, 89,832 at 16, runs/synth-2.rst), and the
+gave SIGNOFF PASS, and every own check passed. `LANES` was set to 8 from a
+trial synthesis of both values (72,786 cells at 8 lanes, 89,832 at 16, runs/synth-2.rst), and the
 whole pass was rebuilt at that size. The RTL is frozen again at commit
 c777642, the last commit that changed `rtl/` or `sim/`; later commits
 changed the testbench, the flow, the checks and the documents. The outline
@@ -27,8 +27,9 @@ is final: die 208.170 x 138.780 um (die_area_um2 28,889.8), core
 206.010 x 136.620 um, from 53.98% starting utilization.
 
 The last `make signoff` run (signoff-6, at commit dbf19b5) judged the
-routed block after the ECO stage of eco-4. It gave SIGNOFF PASS (28 checks passed, the rest not applicable), and `make signoff` ended with exit status 0. The project's own
-checks passed on the same database: outline, SLVT share, floorplan, scan
+routed block after the ECO stage of eco-4. It gave SIGNOFF PASS (28 checks
+passed, the rest not applicable), and `make signoff` ended with exit status
+0. The project's own checks passed on the same database: outline, SLVT share, floorplan, scan
 shift of all 16 chains, four-state reset, the global stall check, the
 hand-off views, the clock tree report and the pictures. signoff-5, on the
 same database, failed only on the rows that `signoff/pending` still held
@@ -43,14 +44,14 @@ for signoff-3's misses, which all pass now.
 | clock insertion and skew | none given | 343.0 ps and 73.6 ps at SS, 204.0 ps and 45.9 ps at FF | `make clock-tree-report` in signoff-6, equal to sign-off's |
 | slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF (36 at FF before eco-4's repair) | signoff-6, signoff-4 |
 | port buffers | a buffer at every switching port | passed, 319 input buffers kept by dont_touch | signoff-6 |
-| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions in every stalled unit pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +178.7 ps at SS | `make check-lanes`, `make check-stall` in signoff-6 |
+| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions in every stalled unit pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +178.7 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-6 |
 | routing | M1 to M7, no marker, no open or short | passed, 431,504 um of wire | eco-4, signoff-6 |
 | DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (28,902 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-6 |
 | static IR drop | 3% per rail | 2.10% VDD, 2.04% VSS | signoff-6 |
 | power | none given | 63.59 mW at TT on the workload run, of which 46.06 mW counted for the macros (see Open items) | signoff-6 |
 | throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks, with the R13 width pattern and the first block of every restart | signoff-6 (bench `+test=workload`) |
 | bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists; 5 short runs pass at 16 lanes | signoff-6 (bench, gatesim), `make check-lanes` |
-| equivalence | final netlist equals synthesis and RTL | proved, 92 of 40,841 compare points by 20,000 random cycles | signoff-6 |
+| equivalence | final netlist equals synthesis and RTL | proved, except 92 of 40,841 compare points, which rest on 20,000 random cycles | signoff-6 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-6 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-6 |
 | cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes, 89,832 at 16; `LANES = 8` | synth-2 |
