@@ -84,12 +84,6 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-[power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x32 = 1.5
-macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeregfile_128x64 = 1.5
-
 [[goal]]
 figure = "bench_block_cycles_over"
 max = 0
@@ -97,3 +91,7 @@ max = 0
 [[goal]]
 figure = "bench_blocks_measured"
 min = 64
+
+[[goal]]
+figure = "die_area_um2"
+max = 28890
