@@ -211,4 +211,7 @@ set south [concat [bus scan_in 16] ring_in_valid [bus ring_in_data 8] ring_clk r
   core_clk core_rst_n ring_out_valid [bus ring_out_data 8] scan_en [bus scan_out 16]]
 place_pin_row $south south [expr {$die_width * 0.3}] [expr {$die_width * 0.7}]
 
-write_db $build/3_floorplan.odb
+# Connect the supply pins of the end caps and taps
+connect_supplies
+
+write_block $build/3_floorplan.odb

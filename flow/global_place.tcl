@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 # until the chains are stitched, so every load gets its own tie cell here.
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
-global_connect
+connect_supplies
 
 # Place for timing at SS
 # CI places without timing weights (GLOBAL_PLACE_TIMING=0), in a tenth of
@@ -23,7 +23,7 @@ if {$::env(GLOBAL_PLACE_TIMING)} {
 } else {
   global_placement -density 0.62
 }
-global_connect
+connect_supplies
 
 # Check the macros
 # Each macro must lie inside the core, on the manufacturing grid, and clear
@@ -56,20 +56,4 @@ foreach inst $macros {
   }
 }
 
-# Check the supplies
-# Every supply pin of every instance must be on VDD or VSS.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} {
-      continue
-    }
-    set net [$iterm getNet]
-    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $expected} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
-    }
-  }
-}
-
-write_db $build/5_global_place.odb
+write_block $build/5_global_place.odb

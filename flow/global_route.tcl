@@ -59,7 +59,7 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_incremental.rpt
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Time the routed estimate at both corners
@@ -75,4 +75,4 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 utl::redirectFileEnd
 
 write_guides $build/9_global_route.guide
-write_db $build/9_global_route.odb
+write_block $build/9_global_route.odb

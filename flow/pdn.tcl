@@ -4,9 +4,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/3_floorplan.odb
 
 # Connect the supply pins
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the block grid
@@ -39,4 +37,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-write_db $build/4_pdn.odb
+write_block $build/4_pdn.odb

@@ -17,7 +17,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
-global_connect
+connect_supplies
 
 # Legalize
 detailed_placement
@@ -39,5 +39,5 @@ save_image -resolution 0.25 \
   -display_option {Instances/Physical/* false} \
   $build/6_place.png
 
-write_db $build/6_place.odb
+write_block $build/6_place.odb
 write_verilog $build/6_place.v

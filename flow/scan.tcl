@@ -102,4 +102,9 @@ if {$swapped == 0} {
   error "no flop was swapped"
 }
 
-write_db $build/2_scan.odb
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+connect_supplies
+
+write_block $build/2_scan.odb

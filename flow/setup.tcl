@@ -28,6 +28,54 @@ foreach corner $timing_corners {
   }
 }
 
+# Connect every supply pin
+# global_connect skips a cell marked dont_touch (ODB-0383), and the port
+# buffers carry that mark from scan stitching on, so the mark is lifted for
+# the moment.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch false
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch true
+  }
+}
+
+# Stop on a supply pin that is not on VDD or VSS
+proc stop_on_open_supply {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        if {$open < 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins not on VDD or VSS"
+  }
+}
+
+# Write a stage's database, whole supplies only
+proc write_block {file} {
+  stop_on_open_supply
+  write_db $file
+}
+
 # Read constraints and stop on any name that matches nothing
 proc read_constraints {sdc} {
   utl::teeStringBegin

@@ -152,7 +152,7 @@ proc output_net {inst} {
 # keeps the port buffer that synthesis put after its tie cell.
 set ties_removed 0
 set summary {}
-set report [open $reports/scan_chains.txt w]
+set report [open $reports/scan_chains_stitched.txt w]
 puts $report [format "%-5s %-8s %-9s %s" chain position inverted flop]
 for {set chain 0} {$chain < [llength $stitched]} {incr chain} {
   set order [lindex $stitched $chain]
@@ -251,10 +251,10 @@ foreach port [all_inputs -no_clocks] {
 
 estimate_parasitics -placement
 repair_design
-global_connect
+connect_supplies
 
 # Legalize
 detailed_placement
 check_placement -verbose
 
-write_db $build/7_stitch.odb
+write_block $build/7_stitch.odb
