@@ -185,11 +185,24 @@ dict for {net role} [dict merge $core_nets $ring_nets] {
 }
 puts "Non-default rule on $trunks trunk nets"
 
+# Link the scan chains leaf by leaf
+source [file dirname [info script]]/scan_order.tcl
+file copy -force $reports/scan_chains_stitched.txt $reports/scan_chains.txt
+order_scan_chains $reports/scan_chains.txt
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Time the built tree
 estimate_parasitics -placement
 
 # Repair setup at SS
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Save the tree before hold repair, for the hold report
+connect_supplies
+write_block $build/8_cts_tree.odb
 
 # Repair hold at both corners, scan paths included
 # scan_en is released for this step only, so the short links from one scan
@@ -203,13 +216,13 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
-global_connect
+connect_supplies
 
 # Legalize
 detailed_placement
 check_placement -verbose
 
-write_db $build/8_cts.odb
+write_block $build/8_cts.odb
 
 # Report timing at both corners
 estimate_parasitics -placement

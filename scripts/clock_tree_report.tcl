@@ -132,6 +132,10 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 puts "clock_tree_report: [dict size $port_registers] registers on port paths"
 
 # Measure each clock
+# The port registers must stay within 5% of the core_clk period of the mean
+# clock arrival, on which the port budgets are counted.
+set port_spread_limit 58.8
+set failures {}
 set report_file $reports/clock_tree_${stage}_$corner.txt
 set report [open $report_file w]
 puts $report "Clock tree of $stage at $corner, parasitics from $source, latencies in ps"
@@ -181,6 +185,112 @@ foreach clock {core_clk ring_clk} {
   }
   puts [format "clock_tree_report: %s %d registers, insertion %.1f ps, skew %.1f ps, %d port registers within %.1f ps of the mean" \
     $clock [llength $values] $mean $skew [llength $ports] $port_offset]
+  if {$port_offset > $port_spread_limit} {
+    lappend failures [format "FAIL port registers of %s %.1f ps from the mean at %s, limit %.1f ps" $clock $port_offset $corner $port_spread_limit]
+  }
+}
+
+# Break the insertion down by stage
+# Each register's clock path is walked from its pin to the port. A stage's
+# share is the latency gained from the output of the driver before it to
+# its own output, wire included. The leaf share ends at the register's pin.
+proc stage_kind {inst last} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match ICG* $master]} {
+    return gate
+  } elseif {[string match clkbal_* $name]} {
+    return balance
+  } elseif {$last} {
+    return leaf
+  }
+  return trunk
+}
+array set driver_latency {}
+proc driver_latency {iterm} {
+  global driver_latency
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists driver_latency($name)]} {
+    set driver_latency($name) [latency [sta::find_pin $name]]
+  }
+  return $driver_latency($name)
+}
+puts $report ""
+puts $report "Insertion by stage (mean share of each register's latency; root: port to the root buffer's output)"
+puts $report [format "%-9s %-9s %6s %8s %8s %8s %8s %8s %8s %8s" clock registers count root trunk gate balance leaf total stages]
+foreach clock {core_clk ring_clk} {
+  array unset share
+  array set share {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set drivers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set drivers [linsert $drivers 0 $driver]
+      set inst [$driver getInst]
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} {
+        error "clock path of [get_full_name $pin] passes [$inst getName], which is no buffer or clock gate"
+      }
+      set net [$input getNet]
+    }
+    set group ungated
+    foreach driver $drivers {
+      if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set group gated
+      }
+    }
+    set previous [driver_latency [lindex $drivers 0]]
+    set parts [dict create root $previous trunk 0.0 gate 0.0 balance 0.0 leaf 0.0]
+    set count [llength $drivers]
+    for {set index 1} {$index < $count} {incr index} {
+      set driver [lindex $drivers $index]
+      set now [driver_latency $driver]
+      set kind [stage_kind [$driver getInst] [expr {$index == $count - 1}]]
+      dict set parts $kind [expr {[dict get $parts $kind] + $now - $previous}]
+      set previous $now
+    }
+    set total [latency $pin]
+    set kind [expr {$count > 1 ? [stage_kind [[lindex $drivers end] getInst] 1] : "leaf"}]
+    dict set parts $kind [expr {[dict get $parts $kind] + $total - $previous}]
+    foreach key [list $group all] {
+      if {![info exists share($key,count)]} {
+        set share($key,count) 0
+        foreach field {root trunk gate balance leaf total stages} {
+          set share($key,$field) 0.0
+        }
+      }
+      incr share($key,count)
+      dict for {field value} $parts {
+        set share($key,$field) [expr {$share($key,$field) + $value}]
+      }
+      set share($key,total) [expr {$share($key,total) + $total}]
+      set share($key,stages) [expr {$share($key,stages) + $count}]
+    }
+  }
+  foreach key {all ungated gated} {
+    if {![info exists share($key,count)]} {
+      continue
+    }
+    set n $share($key,count)
+    set line [format "%-9s %-9s %6d" $clock $key $n]
+    foreach field {root trunk gate balance leaf total stages} {
+      append line [format " %8.1f" [expr {$share($key,$field) / $n}]]
+    }
+    puts $report $line
+  }
 }
 
 # Add the worst clock pin slew of registers and SRAMs
@@ -201,5 +311,14 @@ foreach kind {registers SRAMs} {
   }
   puts $report [format "worst clock pin slew of the %s %.1f ps at %s" $kind $worst_slew $worst_pin]
 }
+foreach failure $failures {
+  puts $report $failure
+}
 close $report
 puts "clock_tree_report: wrote $report_file"
+foreach failure $failures {
+  puts $failure
+}
+if {[llength $failures]} {
+  error "[llength $failures] clock tree limits missed"
+}

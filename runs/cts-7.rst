@@ -1,0 +1,218 @@
+Hold buffers and insertion at the clock tree step: cts-7 to cts-12
+==================================================================
+
+cts-6 (``route-9.rst``) inserted 8,399 delay cells for 8,895 hold misses,
+about 9.6% of the placed cells. cts-7 to cts-11 repeat the clock tree step on
+the stitched database of that build (``build/flow5/7_stitch.odb``, commit
+a218c6f) with 4 threads, and cts-12 is the clock tree step of the clean run
+signoff-7. ``scripts/hold_report.tcl`` (``make hold-report``) times the tree
+just before hold repair (``8_cts_tree.odb``) and after it (``8_cts.odb``),
+one corner a session, with placement-estimated wires. It splits each miss
+into the launch and capture clock arrivals, the derate below the last clock
+net that both paths share, the data path and the library hold time, and
+places the register pair on the tree.
+
+Cause
+-----
+
+cts-7 repeated cts-6 exactly (8,895 endpoints, 8,399 cells). Before repair,
+in ``func`` at FF, the misses were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - misses
+     - mean slack (ps)
+     - skew
+     - derate below the common net
+     - data path
+     - library hold
+   * - scan link, across clock gates
+     - 4,082
+     - -7.8
+     - 3.4
+     - 21.3
+     - 30.8
+     - 5.9
+   * - scan link, below one clock gate
+     - 332
+     - -19.9
+     - 7.9
+     - 31.6
+     - 34.0
+     - 6.4
+   * - data, across clock gates
+     - 645
+     - -4.0
+     - 9.5
+     - 19.4
+     - 38.3
+     - 5.3
+   * - data, below one clock gate
+     - 57
+     - -12.3
+     - 18.7
+     - 31.6
+     - 52.4
+     - 6.4
+   * - SRAM input pins
+     - 647
+     - -28.0
+     - 9.8
+     - 30.5
+     - 70.2
+     - 50.0
+   * - input ports
+     - 319
+     - -39.6
+     - 
+     - 
+     - 
+     - 
+
+A scan link from ``QN`` to the next ``SI`` has about 31 ps of data path at
+FF. With the 8 ps hold uncertainty and 6 ps of library hold time, it fails
+as soon as the derate on its two clock paths below their last common net
+passes about 17 ps, and that happens whenever the two flops hang below
+different clock gates, since their paths then part near the root. The chains
+were stitched by location before the tree existed, and 9,654 of their 13,204
+links joined flops on different leaf nets. The ``SI`` hold check is timed in
+``func`` too, so these links fail there even though ``scan_en`` is low. The
+16-lane block of cts-3 had as many misses (10,225), but its repair stopped on
+the ``scan_en`` pins after 88 buffers, so its count was never comparable.
+
+In ``shift`` only 85 misses show at FF. With ``scan_en`` high every clock
+gate's test enable is held at 1, and OpenSTA then passes no clock edge
+through the gate, so the gated registers (91% of them) are left untimed
+there. The repair therefore works in ``func`` with ``scan_en`` released,
+which times every ``SI`` pin, and sign-off times both modes in full.
+
+Fix
+---
+
+The clock tree step now links each chain again once the tree is built
+(``flow/scan_order.tcl``). Each chain keeps its flops. They are grouped by
+clock leaf net, the groups follow the chain's old path, and each group is
+walked from the flop nearest the last one linked. Links on one leaf net went
+from 3,550 to 11,284 and links across leaf nets from 9,654 to 1,920. The
+chains' length between flops grew from 31,589 um to 66,246 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - misses before repair, func FF
+     - misses before repair, func SS
+     - endpoints repaired (5 ps margin)
+     - delay cells
+   * - cts-7
+     - as cts-6
+     - 6,082
+     - 2,489
+     - 8,895
+     - 8,399
+   * - cts-8
+     - chains by leaf net
+     - 2,066
+     - 705
+     - 2,808
+     - 2,975
+   * - cts-12
+     - as cts-8, in the clean run
+     - R0
+     - R0
+     - R0
+     - R0
+
+In cts-8 the scan links left 492 misses at FF, 432 of them on the 1,920
+links between leaf nets. The other misses do not come from the chains:
+
+- the 629 SRAM input pins carry a library hold time of 50 ps, so every path
+  into them needs about two delay cells at FF whatever the tree does;
+- the 319 data input ports have a minimum input delay of 0 ps against the
+  mean clock arrival, and the port register's capture clock carries the
+  whole insertion delay with the late derate and no common path, so each
+  needs 40 ps of delay at FF;
+- 626 register paths between different clock gates' subtrees are short
+  functional paths (39 ps of data at FF) with 20 ps of derate.
+
+About 2,500 delay cells are therefore left for these three classes, near 3%
+of the cells.
+
+Two further attempts were not taken into the flow.
+
+- cts-10 clocked the SRAMs 40 ps ahead of the registers in the balancing
+  step. It needed 1,300 delay cells, but the SRAM clock pins spread over
+  80.9 ps, the balancing target drifted 14 ps later and the register skew
+  rose from 70.0 to 76.8 ps at SS. The session then stopped in its reports
+  with an invalid command name, which did not happen in the same step
+  without the SRAM offset. The sram_write setup slack (88.6 ps at global
+  route in route-9) would also have shrunk by the offset.
+- cts-9 balanced every ungated leaf net as a branch against the mean of all
+  registers. The loop did not settle (74 ps off after eight passes) and
+  ``repair_design`` then crashed (signal 11).
+
+Insertion and skew
+------------------
+
+``scripts/clock_tree_report.tcl`` now splits each register's clock latency
+by stage. At SS on the cts-8 tree (placement estimate, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - port to root buffer
+     - trunk
+     - clock gate
+     - balance buffers
+     - leaf
+     - total
+     - stages
+   * - all
+     - 13,111
+     - 83.9
+     - 192.1
+     - 23.2
+     - 41.0
+     - 38.9
+     - 379.0
+     - 10.6
+   * - ungated
+     - 1,222
+     - 74.7
+     - 254.8
+     - 0
+     - 0
+     - 52.5
+     - 381.9
+     - 12.0
+   * - gated
+     - 11,889
+     - 84.8
+     - 185.7
+     - 25.6
+     - 45.2
+     - 37.5
+     - 378.7
+     - 10.4
+
+The ungated registers see 69 ps more trunk than the gated ones. The tree
+builder puts 32 delay buffers (``delaybuf_*``) on the top-level leaf nets to
+match its own estimate of the clock gates' subtrees, and the balancing step
+then delays the gated branches by 45 ps on average to meet the ungated mean.
+The worst setup path of signoff-6 loses 86 ps to this: it is launched through
+six of those buffers (396 ps) and captured behind a clock gate (310 ps). The
+port's 84 ps come from the locked ``BUFx2`` driver of ``core_clk`` and the
+65 um from the pin to the root buffer.
+
+cts-11 removed the builder's delay buffers before balancing. Insertion fell
+from 379.0 to 326.3 ps and the trunk from 192 to 123 ps, but eight balancing
+passes moving one level at a time did not settle: skew rose to 173.8 ps and
+the port registers lay 92.7 ps from the mean, over the 58.8 ps allowed. It
+needed 3,150 delay cells. A balancing step that can move a branch several
+levels at once is the next thing to try, and the tree of the flow is left as
+cts-8 built it.
