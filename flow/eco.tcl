@@ -68,9 +68,24 @@ proc electrical_violations {label} {
 }
 set electrical [electrical_violations "before repair"]
 
+# Read the stage's own test fault, if one is named
+# ECO_TEST_FAULT plants a fault that one of the stops below must catch.
+set test_fault ""
+if {[info exists ::env(ECO_TEST_FAULT)]} {
+  set test_fault $::env(ECO_TEST_FAULT)
+  if {$test_fault ni {worse_slack move_locked marker}} {
+    error "eco: unknown test fault $test_fault"
+  }
+  puts "eco: test fault $test_fault"
+}
+
 # Repair only what fails
 if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $electrical == 0)} {
+  if {$test_fault ne ""} {
+    error "eco: test fault $test_fault needs a block with something to repair"
+  }
   puts "eco: no repair (ECO_REPAIR $::env(ECO_REPAIR))"
+  stop_on_open_supply
   file copy -force $build/10_route.odb $build/6_final.odb
   file copy -force $build/10_route.def $build/6_final.def
   file mtime $build/6_final.odb [clock seconds]
@@ -126,6 +141,11 @@ if {$hold < 0 || $shift_hold < 0} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Test fault: slow the worst setup paths after the repair
+if {$test_fault eq "worse_slack"} {
+  source tests/cases/eco_worse_slack.tcl
+}
+
 # Find the cells that repair added, resized or swapped
 # A swap between Vt flavours keeps the footprint and pins, so it needs no
 # new wires.
@@ -159,6 +179,15 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Test fault: move one locked cell by a site
+if {$test_fault eq "move_locked"} {
+  set inst [lindex $locked 0]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  puts "eco: test fault moves [$inst getName] by $site_width"
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -201,29 +230,42 @@ puts "eco: [dict size $changed_cells] cells added or resized, [dict size $nets] 
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 
 # Route the changed nets and stop on any marker
+# The marker test fault stops the router after its first pass, which is
+# numbered 0 (-droute_end_iter 1 runs two). A missing report stops the stage,
+# because the router writes one even when it is empty.
+set last_pass 64
+if {$test_fault eq "marker"} {
+  set last_pass 0
+}
+file delete -force $reports/11_eco_drc.rpt
 detailed_route \
   -output_drc $reports/11_eco_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $last_pass \
   -verbose 1
-set markers 0
-if {[file exists $reports/11_eco_drc.rpt]} {
-  set report [open $reports/11_eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
+if {![file exists $reports/11_eco_drc.rpt]} {
+  error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
 }
+set report [open $reports/11_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
 puts "eco: $markers routing markers"
 if {$markers > 0} {
   error "eco: detailed routing left $markers markers ($reports/11_eco_drc.rpt)"
 }
-write_db $build/11_eco_unfilled.odb
+
+# Connect the supply pins of the added cells
+# Repair leaves VDD and VSS of its new cells open, and no database is written
+# with an open supply pin.
+connect_supplies
+write_block $build/11_eco_unfilled.odb
 
 # Fill the empty sites again
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Save before extraction, which drops the router's patches
-write_db $build/11_eco.odb
+write_block $build/11_eco.odb
 write_def $build/11_eco.def
 write_verilog $build/11_eco.v
 save_picture
