@@ -74,7 +74,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/setup.tcl,))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl flow/setup.tcl constraints/func.sdc,$(GLOBAL_PLACE_TIMING)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,stitch,flow/stitch.tcl flow/setup.tcl constraints/func.sdc,))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_balance.tcl flow/setup.tcl constraints/func.sdc,))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,route,flow/route.tcl flow/setup.tcl,))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/setup.tcl constraints/func.sdc,$(ECO_REPAIR)))
@@ -110,7 +110,7 @@ ROUTE_OPENROAD := QT_QPA_PLATFORM=offscreen timeout 10800 openroad -exit -no_ini
 
 $(BUILD_DIR)/7_stitch.odb: $(BUILD_DIR)/6_place.odb $(STAMPS)/stitch.md5 | $(LOGS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/7_stitch.log
-	tail -17 $(BUILD_DIR)/reports/scan_chains.txt
+	tail -17 $(BUILD_DIR)/reports/scan_chains_stitched.txt
 
 $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/7_stitch.odb $(STAMPS)/cts.md5 | $(LOGS)
 	$(BOTH_CORNERS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log
@@ -130,20 +130,142 @@ ECO_REPAIR ?= 1
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb $(STAMPS)/eco.md5 | $(LOGS)
 	ECO_REPAIR=$(ECO_REPAIR) $(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
+# ECO stage on planted faults
+# Copies of the routed block get a setup miss and a hold miss, which the stage
+# must repair to a met slack, and three faults, each of which must stop the
+# stage with its own message before it writes 6_final. The routed block and
+# its SPEF are read where they stand, so no flow stage is built for them. Each
+# run takes 4 threads and up to 16 GB: make -j2 check-eco NUM_CORES=4.
+ECO_FROM ?= $(BUILD_DIR)
+ECO_CHECK_DIR ?= build/ecodemo
+ECO_AFTER_MET := ^eco after repair: worst setup [0-9.]+ ps, worst hold [0-9.]+ ps, worst hold with scan_en free [0-9.]+ ps$$
+eco_stage = ECO_REPAIR=1 $(BOTH_CORNERS) BUILD_DIR=$(ECO_CHECK_DIR)/$(1) $(ROUTE_OPENROAD) flow/eco.tcl > $(ECO_CHECK_DIR)/$(1).log 2>&1
+eco_copy = rm -rf $(ECO_CHECK_DIR)/$(2) && mkdir -p $(ECO_CHECK_DIR)/$(2) && cp $(ECO_CHECK_DIR)/$(1)/10_route.odb $(ECO_CHECK_DIR)/$(2)/
+
+.PHONY: check-eco eco-plant-setup eco-plant-hold
+.PHONY: eco-repair-setup eco-repair-hold eco-stop-marker eco-stop-move-locked eco-stop-worse-slack
+check-eco: eco-repair-hold eco-stop-move-locked eco-repair-setup eco-stop-marker eco-stop-worse-slack
+	@echo "check-eco: both planted misses were repaired, and every fault stopped the stage"
+
+eco-plant-setup:
+	rm -rf $(ECO_CHECK_DIR)/setup_plant
+	mkdir -p $(ECO_CHECK_DIR)/setup_plant
+	BUILD_DIR=$(ECO_CHECK_DIR)/setup_plant ODB=$(ECO_FROM)/10_route.odb SPEF=$(ECO_FROM)/10_route.spef CORNERS=SS \
+	  $(CHECK) tests/cases/eco_plant.tcl > $(ECO_CHECK_DIR)/setup_plant.log 2>&1
+	grep "eco_plant: .* worst setup after" $(ECO_CHECK_DIR)/setup_plant.log
+
+eco-plant-hold:
+	rm -rf $(ECO_CHECK_DIR)/hold_plant
+	mkdir -p $(ECO_CHECK_DIR)/hold_plant
+	BUILD_DIR=$(ECO_CHECK_DIR)/hold_plant ODB=$(ECO_FROM)/10_route.odb SPEF=$(ECO_FROM)/10_route.spef $(BOTH_CORNERS) \
+	  $(CHECK) tests/cases/eco_hold_plant.tcl > $(ECO_CHECK_DIR)/hold_plant.log 2>&1
+	grep "eco_hold_plant: .* worst hold after" $(ECO_CHECK_DIR)/hold_plant.log
+
+# Repair the planted misses
+eco-repair-setup: eco-plant-setup
+	$(call eco_copy,setup_plant,setup)
+	$(call eco_stage,setup)
+	grep -E "^eco before repair: worst setup -" $(ECO_CHECK_DIR)/setup.log
+	grep -E "$(ECO_AFTER_MET)" $(ECO_CHECK_DIR)/setup.log
+	test -e $(ECO_CHECK_DIR)/setup/6_final.odb
+
+eco-repair-hold: eco-plant-hold
+	$(call eco_copy,hold_plant,hold)
+	$(call eco_stage,hold)
+	grep -E "^eco before repair: .* worst hold -" $(ECO_CHECK_DIR)/hold.log
+	grep -E "$(ECO_AFTER_MET)" $(ECO_CHECK_DIR)/hold.log
+	test -e $(ECO_CHECK_DIR)/hold/6_final.odb
+
+# Stop on each fault
+eco-stop-marker: eco-plant-hold
+	$(call eco_copy,hold_plant,marker)
+	! ECO_TEST_FAULT=marker $(call eco_stage,marker)
+	grep -E "eco: detailed routing left [1-9][0-9]* markers" $(ECO_CHECK_DIR)/marker.log
+	test ! -e $(ECO_CHECK_DIR)/marker/6_final.odb
+
+eco-stop-move-locked: eco-plant-setup
+	$(call eco_copy,setup_plant,move_locked)
+	! ECO_TEST_FAULT=move_locked $(call eco_stage,move_locked)
+	grep -E "eco: locked cell .* moved" $(ECO_CHECK_DIR)/move_locked.log
+	test ! -e $(ECO_CHECK_DIR)/move_locked/6_final.odb
+
+eco-stop-worse-slack: eco-plant-hold
+	$(call eco_copy,hold_plant,worse_slack)
+	! ECO_TEST_FAULT=worse_slack $(call eco_stage,worse_slack)
+	grep -E "eco: worst setup fell from" $(ECO_CHECK_DIR)/worse_slack.log
+	test ! -e $(ECO_CHECK_DIR)/worse_slack/6_final.odb
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(STAMPS)/gds.md5 | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
 
 # Hand-off views
-# GDS, LEF, netlist, SPEF, SDC, Liberty and timing reports at SS and FF, one
-# corner a session, into build/flow/views.
-views: $(BUILD_DIR)/6_final.gds flow/views.tcl | $(LOGS)
-	for corner in SS FF; do \
+# GDS, LEF, netlist, SDC, SPEF and timing reports at SS, TT and FF, and the
+# Liberty model of the mode func at SS and FF, one corner and mode a session,
+# into $(BUILD_DIR)/views. The func session of a corner writes its SPEF, which
+# the later sessions read. The model session writes the nominal model and the
+# ports session sets its setup and hold values from flat timing.
+VIEWS := $(BUILD_DIR)/views
+HANDOFF_VIEWS := scutum_attn.lef scutum_attn_SS.lib scutum_attn_FF.lib
+$(eval $(call content_stamp,views,flow/views.tcl flow/setup.tcl scripts/port_paths.tcl scripts/liberty_model.py constraints/func.sdc constraints/shift.sdc,))
+views: $(VIEWS)/views.done
+$(VIEWS)/views.done: $(BUILD_DIR)/6_final.gds $(STAMPS)/views.md5 | $(LOGS)
+	for corner in SS TT FF; do \
 	  for mode in func shift; do \
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$${mode}_$$corner.log; \
 	  done; \
 	done
-	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/scutum_attn.gds
-	ls -l $(BUILD_DIR)/views
+	for corner in SS FF; do \
+	  for mode in model ports; do \
+	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$${mode}_$$corner.log; \
+	  done; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS)/scutum_attn.gds
+	ls -l $(VIEWS)
+	touch $@
+
+# Copy the built LEF and Liberty views into handoff/, which keeps them
+# under version control; they must be newer than the routed database.
+.PHONY: handoff check-liberty check-lef
+handoff:
+	for view in $(HANDOFF_VIEWS); do \
+	  test $(VIEWS)/$$view -nt $(BUILD_DIR)/6_final.odb || { echo "handoff: $(VIEWS)/$$view is missing or older than the database"; exit 1; }; \
+	  cp $(VIEWS)/$$view handoff/$$view; \
+	done
+	git status --short handoff
+
+# Liberty model against flat timing
+# Each corner is timed flat in a session of its own from the views' SPEF.
+# The check must then fail on a copy of the SS model with one setup value
+# moved by 40 ps.
+LIBERTY_DIR := $(BUILD_DIR)/checks/liberty
+FLAT := QT_QPA_PLATFORM=offscreen timeout 1800 openroad -exit -no_init -threads $(NUM_CORES)
+check-liberty: | $(LOGS)
+	mkdir -p $(LIBERTY_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  CORNERS=$$corner OUT_DIR=$(LIBERTY_DIR) $(FLAT) scripts/check_liberty.tcl > $(LOGS)/check_liberty_flat_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/check_liberty_flat_$$corner.log; echo "FAIL flat timing at $$corner did not run"; status=1; continue; }; \
+	  python3 scripts/liberty_model.py check $(VIEWS)/scutum_attn_$$corner.lib $(LIBERTY_DIR)/ports_$$corner.json \
+	    > $(LIBERTY_DIR)/check_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|check_liberty|  )" $(LIBERTY_DIR)/check_$$corner.log || true; \
+	done; \
+	test $$status -eq 0
+	python3 tests/cases/bad_liberty.py $(VIEWS)/scutum_attn_SS.lib $(LIBERTY_DIR)/altered_SS.lib kv_valid setup_rising rise 40
+	! python3 scripts/liberty_model.py check $(LIBERTY_DIR)/altered_SS.lib $(LIBERTY_DIR)/ports_SS.json > $(LIBERTY_DIR)/altered_SS.log 2>&1
+	grep "^FAIL kv_valid setup core_clk" $(LIBERTY_DIR)/altered_SS.log
+	@echo "check-liberty: the models agree with flat timing at SS and FF, and the altered copy failed"
+
+# Abstract against the pin plan and the top's supply straps
+# The check must then fail on a copy of the LEF with out_valid moved to the
+# west edge.
+LEF_DIR := $(BUILD_DIR)/checks/lef
+check-lef:
+	mkdir -p $(LEF_DIR)
+	python3 scripts/check_lef.py $(VIEWS)/scutum_attn.lef signoff/scutum_attn.power.toml
+	python3 tests/cases/bad_lef.py $(VIEWS)/scutum_attn.lef $(LEF_DIR)/moved_pin.lef out_valid west
+	! python3 scripts/check_lef.py $(LEF_DIR)/moved_pin.lef signoff/scutum_attn.power.toml > $(LEF_DIR)/moved_pin.log 2>&1
+	grep "^FAIL pin out_valid" $(LEF_DIR)/moved_pin.log
+	@echo "check-lef: the abstract passed, and the copy with a moved pin failed"
 
 # Pictures of the routed block for the README (runs/layout.png) and of its
 # floorplan with the cells coloured by unit (runs/floorplan.png)
@@ -161,9 +283,47 @@ final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)
 # views first; the report stops where that file is missing or older than the
 # database.
 CLOCK_TREE_ODB ?= $(BUILD_DIR)/6_final.odb
+# The last run must fail, on a copy of the SS parasitics in which one port
+# register's clock leaf is 200 times as resistive.
+CLOCK_BAD_DIR := $(BUILD_DIR)/checks/clock_bad
 clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  CORNERS=$$corner ODB=$(CLOCK_TREE_ODB) $(CHECK) scripts/clock_tree_report.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
+	done
+	mkdir -p $(CLOCK_BAD_DIR)
+	python3 tests/cases/bad_clock_spef.py $(dir $(CLOCK_TREE_ODB))views/scutum_attn_SS.spef $(CLOCK_BAD_DIR)/bad_SS.spef 'u_kv_ingress/input_data[9]' 200
+	! CORNERS=SS ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_BAD_DIR)/bad_SS.spef BUILD_DIR=$(CLOCK_BAD_DIR) $(CHECK) scripts/clock_tree_report.tcl > $(CLOCK_BAD_DIR)/bad.log 2>&1
+	grep "FAIL port registers of core_clk" $(CLOCK_BAD_DIR)/bad.log
+	@echo "clock-tree-report: the slowed port register failed"
+
+# Worst paths of the routed block from the views' SPEF (after make views):
+# setup and the ports of each edge at SS in func, hold at FF in both modes
+.PHONY: worst-paths
+WORST_PATHS_DIR ?= $(BUILD_DIR)/reports
+WORST_PATHS_SESSIONS := SS:func FF:func FF:shift
+worst-paths: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(WORST_PATHS_DIR)
+	rm -f $(WORST_PATHS_DIR)/worst_paths.txt
+	for session in $(WORST_PATHS_SESSIONS); do \
+	  CORNERS=$${session%:*} MODE=$${session#*:} OUT=$(WORST_PATHS_DIR) $(CHECK) scripts/worst_paths.tcl \
+	    > $(WORST_PATHS_DIR)/worst_paths_$${session/:/_}.log 2>&1 || { tail -5 $(WORST_PATHS_DIR)/worst_paths_$${session/:/_}.log; exit 1; }; \
+	done
+	{ echo "Worst paths of $(BUILD_DIR)/6_final.odb, written by make worst-paths (scripts/worst_paths.tcl)"; echo; \
+	  for session in $(WORST_PATHS_SESSIONS); do cat $(WORST_PATHS_DIR)/worst_paths_$${session/:/_}.txt; done; } \
+	  > $(WORST_PATHS_DIR)/worst_paths.txt
+	cat $(WORST_PATHS_DIR)/worst_paths.txt
+
+# Hold misses by cause, before and after the clock tree step's hold repair,
+# in both modes at SS and FF, one corner a session
+.PHONY: hold-report
+hold-report: $(BUILD_DIR)/8_cts.odb
+	for stage in 8_cts_tree 8_cts; do \
+	  for mode in func shift; do \
+	    for corner in SS FF; do \
+	      ODB=$(BUILD_DIR)/$$stage.odb MODE=$$mode CORNERS=$$corner BUILD_DIR=$(BUILD_DIR)/hold/$$stage \
+	        $(CHECK) scripts/hold_report.tcl 2>&1 | tail -1; \
+	    done; \
+	  done; \
 	done
 
 # Feed points of the top's M8 straps for the static drop analysis, written
@@ -201,6 +361,9 @@ check-scripts: $(PLACED) | $(LOGS)
 	ODB=$(PLACED) BAD=$(BUILD_DIR)/bad/stall.odb $(CHECK) tests/cases/bad_stall.tcl > $(LOGS)/bad_stall_build.log 2>&1
 	! ODB=$(BUILD_DIR)/bad/stall.odb $(CHECK) scripts/check_stall.tcl > $(LOGS)/bad_stall.log 2>&1
 	grep "FAIL gate u_score_array/u_product_gate/u_icg" $(LOGS)/bad_stall.log
+	! ODB=$(PLACED) BUILD_DIR=$(BUILD_DIR)/bad $(CHECK) tests/cases/open_supply.tcl > $(LOGS)/bad_supply.log 2>&1
+	grep "supply pins not on VDD or VSS" $(LOGS)/bad_supply.log
+	test ! -e $(BUILD_DIR)/bad/open_supply.odb
 	@echo "check-scripts: every check failed on its faulty input"
 
 # Test command
@@ -251,7 +414,7 @@ clean-flow:
 # which two flops of chain 3 have exchanged their scan inputs.
 .PHONY: check-scan check-four-state
 SCAN_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/7_stitch.odb)
-SCAN_CHAINS ?= $(BUILD_DIR)/reports/scan_chains.txt
+SCAN_CHAINS ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/reports/scan_chains.txt,$(BUILD_DIR)/reports/scan_chains_stitched.txt)
 SCAN_DIR := build/checks/scan_shift
 check-scan: $(SCAN_ODB)
 	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(SCAN_DIR) --threads $(NUM_CORES)
@@ -292,10 +455,20 @@ check-stall: $(STALL_ODB)
 # Rebuilds the block to GDS, runs the sign-off command and then every own
 # check, and fails at the end if any of them failed.
 .PHONY: signoff
+# The views come first, since sign-off compares the committed ones with them
+# and its faults read them.
 signoff: gds
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for target in checks check-scan check-four-state check-stall views clock-tree-report picture; do \
-	  $(MAKE) $$target || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+OWN_CHECKS := checks check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
+.PHONY: own-checks
+own-checks:
+	status=0; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status

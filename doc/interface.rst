@@ -144,7 +144,8 @@ specification, section Ingress buffer. It is also low while ``CONTROL`` bit 0
 
 With neither side stalling, and a key block and its value block that together
 take at most 128 beats (residual widths that average 7 bits or less), the block
-takes a key block and its value block every 128 ``core_clk`` cycles.
+takes a key block and its value block every 256 ``core_clk`` cycles at 8 lanes
+(every 128 at 16).
 
 West port
 ---------
@@ -162,7 +163,7 @@ until its slot is ready.
 
 ``query_ready`` is also low while ``CONTROL`` bit 0 is 0 and while the core is
 in reset. While blocks run, the query element stream delays a load by at most
-one cycle in four.
+one cycle in eight at 8 lanes (one in four at 16).
 
 East port
 ---------
@@ -209,7 +210,8 @@ None of them loses, repeats or reorders data at the ports.
      - The request whose need is earliest is served, and the others wait.
    * - query SRAM
      - a loader write and an element read in one cycle
-     - The fixed read slot, one cycle in four, belongs to the element stream.
+     - The fixed read slot, one cycle in eight at 8 lanes (four at 16),
+       belongs to the element stream.
        In the other cycles the loader writes, and the element stream reads
        only when the loader does not. A load never delays a block.
    * - query slot

@@ -758,8 +758,8 @@ Memories
      - two heads of 128 FP32 values
 
 The macros have a typical timing view only, so every timing figure that rests
-on them is an estimate and they carry a 10% derate. Their power is taken as
-3 mW for each 256x128 macro and 1.5 mW for each other macro.
+on them is an estimate and they carry a 10% derate. Their power is the one
+that their own Liberty views give.
 
 A read returns its word after the clock edge that takes the address. The
 behavioural models return the old word when a 1R1W macro is read and written
@@ -864,8 +864,10 @@ Because ``scan_en`` is also the test enable of every clock gate, every
 flip-flop shifts whatever the stall and the stage enables.
 
 The RTL has the scan ports with ``scan_out`` tied low. The chains are stitched
-after placement in the order of the flops' locations, 1,046 or 1,047 flops in
-each core chain and 109 in the ring chain. A link inverts wherever it leaves a
+after placement in strips of the core, 874 or 875 flops in each core chain and
+109 in the ring chain, and once the clock tree is built each chain is linked
+again leaf net by leaf net, so that most links join two flops on one clock
+leaf. A link inverts wherever it leaves a
 flop's inverted output, so each chain inverts its data an odd or even number
 of times. The flow writes the list of every chain's flops and inversions to
 ``build/flow/reports/scan_chains.txt``, and the scan shift simulation reads

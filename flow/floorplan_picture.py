@@ -9,7 +9,7 @@ import odb
 
 database = os.environ.get("ODB", "")
 picture = os.environ.get("PICTURE", "runs/floorplan.png")
-width_px = int(os.environ.get("PICTURE_WIDTH", "900"))
+width_px = int(os.environ.get("PICTURE_WIDTH", "1400"))
 
 units = [
     ("u_kv_ingress", "#4e79a7"),

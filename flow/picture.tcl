@@ -4,7 +4,7 @@ source [file dirname [info script]]/platform.tcl
 read_db $::env(BUILD_DIR)/6_final.odb
 
 # Save the cells and signal wires, without supply nets and fill
-save_image -resolution 0.45 \
+save_image -resolution 0.16 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

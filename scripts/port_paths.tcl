@@ -1,0 +1,76 @@
+# Port paths for the timing model
+
+# Read the functional constraints without input driving cells
+# write_timing_model counts a port's driving cell into every arc of that
+# port, the clock port's included, so the model and its check read a copy of
+# constraints/func.sdc without set_driving_cell. set_drive 0 does not remove
+# a driving cell in OpenSTA.
+proc read_model_constraints {copy} {
+  set source [open constraints/func.sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      if {[string index [string trimright $line] end] eq "\\"} {
+        error "read_model_constraints: set_driving_cell continues on the next line"
+      }
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $copy w]
+  puts $file "# constraints/func.sdc without set_driving_cell, for the timing model"
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "port_paths: $dropped set_driving_cell lines left out of $copy"
+  read_constraints $copy
+}
+
+# Write the worst paths of every port as JSON
+# Inputs get the setup and hold paths from each edge, to every endpoint, and
+# outputs the latest and earliest path to each edge at the given load. Each
+# report follows a line "### port NAME DIRECTION EDGE DELAY".
+proc write_port_paths {file load} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set_load $load [all_outputs]
+  set out [open $file w]
+  puts $out "### load $load"
+  set count 0
+  foreach port [lsort -dictionary [lmap input [all_inputs] {get_full_name $input}]] {
+    if {$port in $clock_ports} {
+      puts $out "### clock $port"
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        utl::redirectStringBegin
+        report_checks -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1000 \
+          -endpoint_path_count 1 -format json -digits 4
+        puts $out "### port $port input $edge $delay"
+        puts $out [utl::redirectStringEnd]
+      }
+    }
+    incr count
+  }
+  foreach port [lsort -dictionary [lmap output [all_outputs] {get_full_name $output}]] {
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        utl::redirectStringBegin
+        report_checks -${edge}_to [get_ports $port] -path_delay $delay -format json -digits 4
+        puts $out "### port $port output $edge $delay"
+        puts $out [utl::redirectStringEnd]
+      }
+    }
+    incr count
+  }
+  close $out
+  puts "port_paths: paths of $count ports written to $file"
+}
