@@ -3,100 +3,88 @@ SCUTUM-ATTN integration notes
 
 SCUTUM-ATTN (``scutum_attn``) is one of the 64 decode attention engines of the
 inference die. It is hardened flat on ASAP7 for 1,176 ps (850 MHz) at SS,
-0.63 V, 100 C. The block takes compressed key and value blocks on its north
-edge and query heads on its west edge, returns BF16 attention outputs on its
-east edge, and is configured through a daisy-chained ring on its south edge.
-The SCUTUM-ATTN interface document gives what happens at each port, and the
-SCUTUM-ATTN specification gives the design.
+0.63 V, 100 C, and you receive it as a hard partition. The block takes
+compressed key and value blocks on its north edge and query heads on its west
+edge, returns BF16 attention outputs on its east edge, and is configured
+through a daisy-chained ring on its south edge. These notes give what you need
+to place, route, time and power it in the top. The SCUTUM-ATTN interface
+document gives what happens at each port, and the SCUTUM-ATTN specification
+gives the design.
+
+Every figure taken from a run names that run. signoff-7 is the whole
+``make signoff`` run of release 1.0's flow from an empty build.
 
 Outline and pins
 ----------------
 
-The outline is a 3:2 rectangle sized for a starting utilization of 54%. The
-die is 208.170 x 138.780 um (28,889.8 um2) and the core 206.010 x
-136.620 um. The outline is fixed with the RTL freeze. Signals route on M1
-to M7 inside the block, and M8 and M9 are left to the top.
+The outline is a 3:2 rectangle, fixed since the RTL freeze. Place the block in
+R0, because each edge faces its own neighbour, with its origin on a multiple of
+48 nm in both directions. Its signal pins then stay on your M4 and M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 208.170 x 138.780 um (28,889.8 um2)
+   * - core
+     - 206.010 x 136.620 um, inset by 1.08 um on every side
+   * - routing inside the block
+     - M1 to M7, blocked over the whole outline in the abstract LEF
+   * - routing over the block
+     - M8 and M9, which belong to the top
+   * - supply pins
+     - 19 VDD and 19 VSS straps on M7 (section Power grid and IR drop)
+
+Every signal pin is a box 24 nm wide and 192 nm deep from the die edge,
+centred on a 48 nm track. The pins of each edge are spread evenly over the span
+in the table, in the order given, from west to east on the north and south
+edges and from south to north on the west and east edges. The counts were read
+from the final database of signoff-6, 413 signal pins in all; the pin plan
+is unchanged since, and ``make check-lef`` holds the views of signoff-7 to it.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - ports, in order
      - pins
-     - clock
-   * - north, over the west half
-     - ``kv_valid``, ``kv_ready``, ``kv_data[255:0]``
-     - 258
-     - ``core_clk``
-   * - west
-     - ``query_valid``, ``query_ready``, ``query_data[31:0]``
-     - 34
-     - ``core_clk``
-   * - east
-     - ``out_valid``, ``out_ready``, ``out_data[63:0]``
-     - 66
-     - ``core_clk``
-   * - south
-     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``,
-       ``ring_out_data[7:0]``
-     - 18
-     - ``ring_clk``
-   * - south
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 33
-     - both, in the mode ``shift``
-   * - south
-     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
-     - 4
-     -
-
-Port budgets
-------------
-
-A port's budget is the part of the cycle that the top uses outside the block,
-for inputs and outputs alike. The block gets the rest of the cycle less the
-35 ps setup uncertainty. Every budget counts from the mean clock arrival at
-the block's registers, not from its clock pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - clock period
-     - budget outside
-     - left inside the block
+     - layer
+     - span (um)
+     - pin spacing (um)
    * - north
-     - 1,176 ps
-     - 765 ps (65%)
-     - 376 ps
+     - ``kv_valid``, ``kv_ready``, ``kv_data[0]`` to ``kv_data[255]``
+     - 258
+     - M5
+     - x = 1.260 to 103.884 (west half)
+     - 0.384 or 0.432
    * - west
-     - 1,176 ps
-     - 530 ps
-     - 611 ps
+     - ``query_valid``, ``query_ready``, ``query_data[0]`` to
+       ``query_data[31]``
+     - 34
+     - M4
+     - y = 61.596 to 95.196 (above the query SRAM)
+     - 1.008 or 1.056
    * - east
-     - 1,176 ps
-     - 590 ps
-     - 551 ps
-   * - south, ring
-     - 10 ns
-     - 4 ns
-     - 5.965 ns
-   * - south, scan
-     - 10 ns
-     - 4 ns (40%)
-     - 5.965 ns
+     - ``out_valid``, ``out_ready``, ``out_data[0]`` to ``out_data[63]``
+     - 66
+     - M4
+     - y = 5.820 to 99.372 (below the accumulator SRAM)
+     - 1.392 or 1.440
+   * - south
+     - ``scan_in[0]`` to ``scan_in[15]``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``ring_in_data[7]``, ``ring_clk``,
+       ``ring_rst_n``, ``core_clk``, ``core_rst_n``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``ring_out_data[7]``, ``scan_en``,
+       ``scan_out[0]`` to ``scan_out[15]``
+     - 55
+     - M5
+     - x = 63.228 to 144.972 (middle 40%)
+     - 1.488 or 1.536
 
-In the mode ``shift`` both clocks run at 10 ns, and the budgets of the core
-ports are 65% (north), 46% (west) and 51% (east) of the cycle. Chains 0 to 14
-then shift on ``core_clk`` and chain 15 on ``ring_clk``. The block is timed with a
-``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every output.
-
-Every data input and output is registered at its edge, and ``kv_ready`` and
-``query_ready`` come straight from flip-flops. ``out_ready`` is the
-exception. It drives the output register's load enable and the output FIFO's
-read within the 551 ps left on the east edge, because a registered ready would
-repeat or drop beats. The writeback unit must therefore deliver ``out_ready``
-within its 590 ps.
+On the south edge ``ring_clk`` is at x = 101.052 um and ``core_clk`` at
+x = 104.076 um.
 
 Clocks
 ------
@@ -111,73 +99,203 @@ Clocks
    * - ``core_clk``
      - 1.176 ns (850 MHz)
      - 10 ns
-     - everything but the ring
+     - everything but the ring, and scan chains 0 to 14
    * - ``ring_clk``
      - 10 ns (100 MHz)
      - 10 ns
-     - the ring hop, the ring registers and the ring side of the crossings
+     - the ring hop, the ring registers, the ring side of the crossings, and
+       scan chain 15
 
 The two clocks are asynchronous. Every crossing between them is inside the
-block, and no port or scan chain mixes them, so the top needs no timing
-between them at the block. The block is timed at SS and FF with 35 ps of
-setup and 8 ps of hold uncertainty and a 5% OCV derate.
+block, and no port or scan chain mixes them, so you need no timing between
+them at the block. The block is timed with 35 ps of setup and 8 ps of hold
+uncertainty and a 5% OCV derate.
 
-Because the budgets count from the mean clock arrival at the registers, the
-block's insertion delay does not eat into them. You must balance it in the
-top, so that the mean arrival at the block's registers lines up with the
-clock at the neighbours' registers. The port registers are held close to the
-mean. The figures at SS and FF below come from the project's clock tree
-report (``make clock-tree-report``) on the routed block with the SPEF of the
-hand-off views, one corner at a time, and equal those of the sign-off run
-(run signoff-4). The TT figures are the sign-off run's.
+The port budgets count from the mean clock arrival at the block's registers
+(section Port budgets), so the block's insertion delay does not eat into them.
+You must balance it in your tree. The edge must reach the block's clock pin
+earlier than the neighbours' registers by the insertion delay, so that the
+mean arrival at the block's registers lines up with the clock at the
+neighbours. The port registers are held within 5% of the period (58.8 ps) of
+that mean at every corner.
 
-.. list-table:: Insertion delay and port-register skew
+The figures below come from the project's clock tree report
+(``make clock-tree-report``) on the final block, timed one corner at a time
+with the SPEF of the hand-off views. Insertion delay is the mean arrival over
+every register of the clock. The port registers are the 399 registers on
+``core_clk`` ports and the 20 on ``ring_clk`` ports.
+
+.. list-table:: Insertion delay and skew in ps, signoff-7
    :header-rows: 1
 
    * - clock
      - corner
-     - insertion delay (mean arrival)
+     - insertion delay
+     - earliest to latest register
      - register skew
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 343.0 ps
-     - 73.6 ps
-     - 44.2 ps
+     - 343.9
+     - 316.4 to 387.4
+     - 71.0
+     - 42.4
    * - ``core_clk``
      - TT
-     - 254.0 ps
-     - not measured
-     - 33.8 ps
+     - 254.5
+     - 233.7 to 286.3
+     - 52.6
+     - 31.0
    * - ``core_clk``
      - FF
-     - 204.0 ps
-     - 45.9 ps
-     - 27.0 ps
+     - 204.2
+     - 187.3 to 234.1
+     - 46.8
+     - 28.6
    * - ``ring_clk``
      - SS
-     - 88.0 ps
-     - 10.6 ps
-     - 5.8 ps
+     - 87.2
+     - 80.7 to 91.2
+     - 10.5
+     - 6.2
    * - ``ring_clk``
      - TT
-     - 65.6 ps
-     - not measured
-     - 5.7 ps
+     - 65.0
+     - 58.6 to 68.9
+     - 10.3
+     - 6.0
    * - ``ring_clk``
      - FF
-     - 53.6 ps
-     - 10.8 ps
-     - 5.9 ps
+     - 53.1
+     - 46.5 to 57.1
+     - 10.5
+     - 6.1
 
-The worst register clock-pin slew is 44.2 ps at TT.
+The worst clock-pin slew of the registers is 51.8 ps at SS, 39.8 ps at TT and
+36.2 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
+into 66.4 ps from the port to the root buffer's output, 175.8 ps of trunk,
+22.7 ps in the clock gates, 40.2 ps of balance buffers and 38.8 ps of leaf
+(means over every register, signoff-7). The SRAM clock pins arrive at 350.5
+ps on average at SS, 263.1 ps at TT and 213.9 ps at FF.
+
+Port budgets
+------------
+
+A port's budget is the part of the cycle that you may use outside the block,
+as input delay for inputs and output delay for outputs. The block gets the
+rest of the cycle less the 35 ps setup uncertainty. Every minimum delay is 0,
+so the block meets hold with no delay outside.
+
+Both SDC files count every budget from the clock arrival at the block's
+registers, not from its clock pin. They set each port delay with
+``-reference_pin`` at the register whose arrival is nearest the clock's mean
+arrival at every corner. The procedure ``at_mean_arrival`` of the sign-off
+command's SDC library (``/opt/signoff/sdc.tcl``, sourced by both files) picks
+that register once the tree is built, and before it the delays count from the
+ideal clock. The sign-off run checks that the port registers lie within
+58.8 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func``
+     - left inside
+     - budget in ``shift``
+     - left inside
+   * - north: ``kv_valid``, ``kv_data``, ``kv_ready``
+     - ``core_clk``
+     - 765 ps (65%)
+     - 376 ps
+     - 6.5 ns (65%)
+     - 3.465 ns
+   * - west: ``query_valid``, ``query_data``, ``query_ready``
+     - ``core_clk``
+     - 530 ps (45%)
+     - 611 ps
+     - 4.6 ns (46%)
+     - 5.365 ns
+   * - east: ``out_valid``, ``out_data``, ``out_ready``
+     - ``core_clk``
+     - 590 ps (50%)
+     - 551 ps
+     - 5.1 ns (51%)
+     - 4.865 ns
+   * - ring: ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns (40%)
+     - 5.965 ns
+     - 4 ns (40%)
+     - 5.965 ns
+   * - ``scan_en``, ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - ``core_clk``
+     - 470.4 ps (40%)
+     - 670.6 ps
+     - 4 ns (40%)
+     - 5.965 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4 ns (40%)
+     - 5.965 ns
+     - 4 ns (40%)
+     - 5.965 ns
+
+The reset pins are asynchronous (section Resets). The block is timed with a
+``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every output. A weaker
+driver or a heavier load must come out of your budget. Every input except the
+two clocks enters through a ``BUFx2_ASAP7_75t_L`` port buffer.
+
+Where two engines are connected directly on the ring, their budgets overlap,
+because each engine may use up to 6 ns of the 10 ns cycle inside. Time that
+connection with the Liberty models of both engines, which give the ring
+outputs' clock-to-output delays and the ring inputs' setup values at SS and
+FF.
+
+Path of out_ready
+-----------------
+
+Every data input and output is registered at its edge, and ``kv_ready`` and
+``query_ready`` come straight from flip-flops. ``out_ready`` is the exception,
+because a registered ready would repeat or drop beats. From its pin it passes
+the port buffer and one hold buffer into the load logic of the output FIFO.
+The east register loads when ``out_valid`` is low or ``out_ready`` is high,
+and the FIFO pops when it loads and is not empty. Within the same cycle the
+path ends at the nine endpoints below. The slacks were timed at SS on the
+final block of signoff-7 with the SS SPEF of its views and the full 590 ps
+outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint in ``u_output_stage/u_fifo``
+     - function
+     - setup slack at SS
+   * - ``count[3:0]``
+     - FIFO fill count, which sets the global stall in the next cycle
+     - +125.5 ps (``count[3]``)
+   * - ``u_data_gate/u_icg`` enable
+     - clock gate of the 64 ``out_data`` registers
+     - +180.9 ps
+   * - ``read_pointer[2:0]``
+     - FIFO read pointer
+     - +201.3 ps
+   * - ``out_valid``
+     - east valid register
+     - +272.2 ps
+
+The worst hold path from ``out_ready`` (to ``out_valid``) has 83.1 ps of
+slack at SS with 0 ps outside (signoff-7). The writeback unit must therefore deliver ``out_ready``
+from its own register within the 590 ps budget, counted from the mean clock
+arrival at the block's registers.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pin. Each passes a
 two-flip-flop synchronizer in its own domain and acts as a synchronous reset
-inside, so its clock must run while the pin is low.
+inside, so its clock must run while the pin is low. You can treat both
+reset pins as asynchronous in your timing.
 
 .. list-table::
    :header-rows: 1
@@ -188,18 +306,66 @@ inside, so its clock must run while the pin is low.
      - internal reset after the pin, both edges
    * - ``core_rst_n``
      - ``core_clk``
-     - 8 cycles (9.4 ns)
+     - 8 cycles (9.4 ns at 1.176 ns)
      - 3 cycles
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 cycles (40 ns)
      - 2 cycles
 
+When both resets are applied together, as at power-up, release ``core_rst_n``
+no earlier than ``ring_rst_n``. The engine enable that gates ``kv_ready`` and
+``query_ready`` comes from the ring's ``CONTROL`` register, which has no known
+value until the ring reset has acted. A core released first shows
+``kv_ready`` and ``query_ready`` unknown for about 12 ``core_clk`` cycles
+(finding R16 of the SCUTUM-ATTN design review). At power-up the neighbours
+must also ignore ``kv_ready``, ``query_ready`` and ``out_valid`` until the
+internal core reset has acted, three ``core_clk`` cycles after
+``core_rst_n`` falls.
+
 You can reset either domain alone. After a core reset alone, the north, west
 and east neighbours must restart at a block or packet boundary, and the
 decode sequencer must load the queries again. A ring reset alone returns the
 ring registers to their reset values, which enables the engine again. The
 SCUTUM-ATTN interface document, section Resets, gives each case.
+
+Scan
+----
+
+The block has full scan in 16 chains, each with its own ``scan_in`` and
+``scan_out`` port and all sharing ``scan_en``. No chain crosses clocks. In the
+mode ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` high, which
+also opens every clock gate through its test enable. The longest chain loads
+in 875 cycles (8.75 us). In functional mode ``scan_en`` must be held at 0,
+which the functional timing assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - ``core_clk``
+     - 874
+     - not inverted
+   * - 14
+     - ``core_clk``
+     - 875
+     - inverted
+   * - 15
+     - ``ring_clk``
+     - 109
+     - inverted
+
+The flop counts come from the chain list of signoff-7. Every flop
+drives the next scan input from its inverted output, so a chain inverts its
+data once per flop. The chains are reordered after the clock tree, leaf net by
+leaf net, so that nearly every link joins two flops on one clock leaf. The
+reordering keeps each chain's flops, so the counts stand. The flow writes the
+order and the inversion of every flop to ``build/flow/reports/scan_chains.txt``,
+which your pattern generation needs.
 
 Configuration ring
 ------------------
@@ -212,74 +378,236 @@ chain from the sender, send the packet with hop count n (0 for the first
 engine). It goes on down the chain as a reply. Packets, registers and their
 reset values are in the SCUTUM-ATTN interface document, section Ring.
 
-Power grid
-----------
+Power at TT
+-----------
+
+Sign-off computes the block's power at TT in the mode ``func`` from the
+activity of the testbench's workload run (``+test=workload``, seed 1, 58.5 us
+of ``core_clk`` at 1.176 ns). That run has no cell delays, so glitch power is
+left out.
+
+.. list-table:: Power on the workload run in mW, signoff-7
+   :header-rows: 1
+
+   * - part
+     - power
+   * - clock network
+     - 4.47
+   * - sequential cells
+     - 5.58
+   * - combinational cells
+     - 7.43
+   * - SRAM macros, from their own Liberty views
+     - 31.07
+   * - total
+     - 48.55
+
+Of the total, 40.45 mW is internal power, 6.93 mW switching and 1.16 mW
+leakage. The macros take 64%. Their power is that of the platform's SRAM
+abstracts and is not characterized, so every power figure is an estimate.
+Earlier limits added a fixed 15 mW to the macros on top of their own views
+(signoff-6 read 63.59 mW); the limits no longer do.
+
+Power grid and IR drop
+----------------------
 
 The block's grid has M1 and M2 rails following the cell rows and straps on
-M5, M6 and M7, with a macro grid over each SRAM. The M7 straps run vertically
-and are the block's power pins. The block assumes that the top's M8 straps
-run across them at a pitch of 20 um for each rail (VDD and VSS), and the
-static IR drop is analysed with feed points where the two cross. If your M8
-grid is sparser over the block, the block's IR-drop figure no longer holds.
+M5, M6 and M7, with an M5 grid over each SRAM. The M7 straps run vertically
+over the whole core and are the block's power pins.
 
-The block's limit is a static IR drop of 3% per rail, measured from those
-feed points. The drop in the top's own M8 and M9 grid adds to it. The
-analysis takes the cells at the activity of the testbench's workload run.
-For the macros it adds 3 mW for each of the two 256x128 SRAMs and 1.5 mW for
-each of the six other SRAMs (15 mW in all) to the internal power that the
-macros' own Liberty views give (31.06 mW in run signoff-4). The macros are
-therefore counted at 46.06 mW, about three times the 15 mW of the
-requirements, and the drop figure is on the safe side.
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M7 strap centres (x, um)
+     - strap width
+     - strap length (y, um)
+   * - VSS
+     - 3.080 + 10.8 k, for k = 0 to 18
+     - 0.544 um
+     - 1.071 to 137.709
+   * - VDD
+     - 3.944 + 10.8 k, for k = 0 to 18
+     - 0.544 um
+     - 1.071 to 137.709
+
+The static IR drop is analysed with ideal sources where your M8 straps cross
+the block's M7 straps. The analysis assumes horizontal M8 straps at a pitch of
+20 um for each rail, VDD and VSS half a pitch apart, at the positions below in
+block coordinates. That gives 7 crossings on each of the 19 straps, 133 feed
+points for each rail, listed in ``signoff/scutum_attn.power.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - your M8 straps (y, um)
+     - feed points
+   * - VDD
+     - 6.080 + 20 j, for j = 0 to 6
+     - 133
+   * - VSS
+     - 16.080 + 20 j, for j = 0 to 6
+     - 133
+
+You must feed every one of those crossings with V7 vias from an M8 strap
+that your M9 grid supplies. The drop in your M8 and M9 straps and in the
+vias down to M7 is not in the block's figure, and it adds to it. If your M8
+grid over the block is sparser or placed elsewhere, the block's figure no
+longer holds. The feed points must then be written again for your grid
+(``make feed-points`` writes them from the block's M7 straps at the 20 um
+pitch above) and the drop analysed again.
+
+The block's limit is a static drop of 3% per rail from the feed points, at
+0.7 V.
+
+.. list-table:: Static IR drop on the workload run
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+   * - VDD
+     - 1.60% (11.2 mV), signoff-7
+     - ingress SRAM ``u_kv_ingress/u_pool/g_slice[0]`` at (19.246, 111.408)
+   * - VSS
+     - 1.56% (10.9 mV), signoff-7
+     - the same SRAM
+
+The drops of the block and of your grid add, so the chip's IR-drop limit
+must be shared between the two levels. If the chip's limit is also 3% per
+rail, your grid over the block may drop at most what the block leaves (1.40%
+VDD and 1.44% VSS at signoff-7).
+
+SRAM timing view
+----------------
+
+The eight SRAM macros of the ASAP7 platform have a typical timing view only,
+which the flow uses at every corner. Both SDC files therefore give them a
+10% derate (0.90 early, 1.10 late on cell delay) against the 5% of every other
+cell. Every timing figure that rests on the macros, such as paths to and from
+their pins and the block's internal setup slack, is an estimate. No port path
+passes through a macro, because every port is registered at its edge.
 
 Hand-off views
 --------------
 
-``make views`` writes every view of the routed block into
-``build/flow/views``, and ``make signoff`` builds them too (first built in
-run signoff-4). Each corner and mode is written in an OpenROAD session
-of its own, so the FF views carry only FF delays.
+``make views`` (script ``flow/views.tcl``) writes every view of the routed
+block into ``build/flow/views``, and ``make signoff`` builds them too. Each
+corner and mode is written in an OpenROAD session of its own, so a fast view
+carries fast delays only. The committed copies of the LEF and of the two
+Liberty models are in ``handoff/`` (``scutum_attn.lef``,
+``scutum_attn_SS.lib``, ``scutum_attn_FF.lib``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - contents
+     - file in ``build/flow/views``
+     - written by
+     - corner
+     - mode
    * - GDS
      - ``scutum_attn.gds``
-     - layout, with the SRAM macros as empty cells of their LEF names
-   * - LEF
+     - ``make views``, a copy of the flow's final GDS
+     - any
+     - any
+   * - abstract LEF
      - ``scutum_attn.lef``
-     - abstract with signal pins on M5 (north, south) and M4 (west, east),
-       supply pins on the M7 straps and blockages on M1 to M7
+     - ``make views``, ``flow/views.tcl``
+     - any
+     - any
    * - Liberty
-     - ``scutum_attn_SS.lib``, ``scutum_attn_FF.lib``
-     - timing model of the mode ``func``
-   * - netlist
+     - ``scutum_attn_SS.lib``
+     - ``make views``, ``flow/views.tcl``
+     - SS
+     - ``func``
+   * - Liberty
+     - ``scutum_attn_FF.lib``
+     - ``make views``, ``flow/views.tcl``
+     - FF
+     - ``func``
+   * - gate netlist
      - ``scutum_attn.v``
-     - final Verilog netlist with scan
+     - ``make views``, ``flow/views.tcl``
+     - any
+     - any
    * - SPEF
-     - ``scutum_attn_SS.spef``, ``scutum_attn_FF.spef``
-     - parasitics extracted from the routed block
+     - ``scutum_attn_SS.spef``, ``scutum_attn_TT.spef``,
+       ``scutum_attn_FF.spef``
+     - ``make views``, ``flow/views.tcl``
+     - SS, TT, FF
+     - any
    * - SDC
      - ``scutum_attn_func.sdc``, ``scutum_attn_shift.sdc``
-     - the block's constraints for both modes
+     - ``make views``, copies of ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
+     - any
+     - ``func``, ``shift``
    * - timing reports
-     - ``scutum_attn_MODE_setup_CORNER.txt``, ``scutum_attn_MODE_hold_CORNER.txt``
-     - setup and hold at SS and FF for each mode
+     - ``scutum_attn_MODE_setup_CORNER.txt``,
+       ``scutum_attn_MODE_hold_CORNER.txt``
+     - ``make views``, ``flow/views.tcl``
+     - SS, TT, FF
+     - ``func``, ``shift``
 
-The Liberty model is written with ideal drivers at the inputs, because the
-timing model would otherwise count the input driving cell into every arc, the
-clock's included, and the top would see hold margins that flat timing does
-not have. In the mode ``shift`` OpenSTA passes no clock edge through a clock
-gate whose test enable is held at 1, so the shift reports leave the gated
-registers out. The sign-off run times them.
+The GDS holds the SRAM macros as empty cells of their LEF names, because the
+platform's SRAMs have an abstract only. The LEF has the signal pins on M5
+(north, south) and M4 (west, east), the supply pins on the M7 straps and
+obstructions on M1 to M7 over the whole outline, pins and straps included.
+ASAP7 has one set of extraction rules, so the SPEF files of the corners are
+the same apart from their header.
 
-Estimates
----------
+The Liberty models are written from a copy of the ``func`` constraints
+without ``set_driving_cell``, because the model would otherwise count the
+input driving cell into every arc, the clock's included, and you would see
+hold margins that flat timing does not have. Views before signoff-7 still
+carried that driver (35.4 ps on ``core_clk`` at SS). The model writer leaves
+the timing derate out, so its setup and hold values are replaced by the flat
+figures of the block with its 5% OCV, which you can't add to a timing check.
+The clock-to-output delays stay nominal: apply your own 5% derate to them,
+and not to the block's checks. Each arc counts from the block's clock pin and
+so includes the insertion delay. Time the top with propagated clocks, since
+with ideal clocks OpenSTA subtracts the model's clock tree delay.
 
-The SRAM macros of the ASAP7 platform have a typical timing view only. They
-carry a 10% derate, and every timing figure that rests on them (paths to and
-from the macro pins, the Liberty arcs through them) is an estimate. The SRAM
-power figures above are assumed values and not characterized. The outline
-rests on cell-count estimates until the first synthesis.
+The model has one clock-to-output arc per edge, the latest path. The earliest
+flat arrival at an output lies up to 31.0 ps (SS) and 15.6 ps (FF) before it
+with the early derate, so a hold check at your side on the block's outputs is
+optimistic by that much. ``make check-liberty`` compares every setup, hold
+and clock-to-output arc of both models with flat timing of the extracted
+block within 2 ps plus 0.5%. The setup and hold values are written from the
+same flat figures, so for them the check shows that the written file matches;
+the clock-to-output arcs are the writer's own and are compared independently.
+``make check-lef`` holds the LEF to the pin plan above and to the feed points
+of section Power grid and IR drop.
+
+There is no Liberty model of the mode ``shift``. Time shift from the netlist,
+the SPEF and the shift SDC. In the mode ``shift`` OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, so the shift reports
+leave the gated registers out. The sign-off run times them.
+
+What the top must do
+--------------------
+
+* Place the block in R0 with its origin on a 48 nm grid, and route no signal
+  over it below M8.
+* Connect each port on its own edge at the positions above.
+* Balance ``core_clk`` and ``ring_clk`` into the block by the insertion
+  delays of section Clocks, at every corner.
+* Keep every port within its budget in both modes, counted from the mean
+  clock arrival at the block's registers, with at least a
+  ``BUFx2_ASAP7_75t_L`` driving each input and at most 5 fF on each output.
+* Deliver ``out_ready`` from the writeback unit's register within 590 ps.
+* Run both clocks during reset, hold each reset for its minimum length, and
+  release ``core_rst_n`` no earlier than ``ring_rst_n`` when both are applied
+  together.
+* Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
+  with the chain list of the flow.
+* Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.
+* Run M8 straps over the block at the assumed positions, feed every M7
+  crossing, and keep the drop in your grid within your share of the chip's
+  IR-drop limit.
+* Count the block's power from section Power at TT, or from your own
+  workload on its netlist and SPEF.
+* Treat the SRAM cells of the GDS as abstracts, because the platform has no
+  layout for them.

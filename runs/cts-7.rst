@@ -120,11 +120,11 @@ chains' length between flops grew from 31,589 um to 66,246 um.
      - 2,808
      - 2,975
    * - cts-12
-     - as cts-8, in the clean run
-     - R0
-     - R0
-     - R0
-     - R0
+     - as cts-8, with each leaf group walked from the nearest flop, in signoff-7
+     - 2,181
+     - 759
+     - 2,958
+     - 3,107
 
 In cts-8 the scan links left 492 misses at FF, 432 of them on the 1,920
 links between leaf nets. The other misses do not come from the chains:
@@ -140,6 +140,30 @@ links between leaf nets. The other misses do not come from the chains:
 
 About 2,500 delay cells are therefore left for these three classes, near 3%
 of the cells.
+
+In signoff-7 global routing then added 1,645 delay cells with its 15 ps
+margin, against 253 in route-9. 694 of them feed a scan input. A link on one
+leaf net has about 31 ps of data path at FF against 8 ps of uncertainty and
+about 6 ps of hold time, so it keeps roughly 15 ps, which the clock tree
+step's 5 ps margin accepts and global routing's margin often does not. The final block
+holds 4,751 ``HB`` delay cells (5.8% of its 81,247 placed cells), against
+11,479 (13.1% of 87,921) in signoff-6. Hold after repair, from sign-off on
+the extracted block of signoff-7, is +9.2 ps at SS, +7.7 ps at TT and +1.4
+ps at FF in both modes.
+
+.. list-table:: Misses before the clock tree step's repair, cts-12 (signoff-7)
+   :header-rows: 1
+
+   * - mode and corner
+     - misses
+   * - ``func`` at SS
+     - 759
+   * - ``func`` at FF
+     - 2,181
+   * - ``shift`` at SS
+     - 41
+   * - ``shift`` at FF
+     - 84
 
 Two further attempts were not taken into the flow.
 

@@ -395,6 +395,138 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 59 of 294 windows)
      - 12,635
      - 60.9%
+   * - cts-7
+     - clock tree as cts-6, on its stitched block
+     - 72,786
+     - 208.170 x 138.780
+     - not reported
+     - not reported
+     - 8,895 endpoints repaired, 8,399 delay cells
+     - not run
+     - not run
+     - not reported
+     - 60% (estimate)
+   * - cts-8
+     - clock tree, chains linked by leaf
+     - 72,786
+     - 208.170 x 138.780
+     - not reported
+     - not reported
+     - 2,808 endpoints repaired, 2,975 delay cells
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-9
+     - clock tree, every ungated leaf balanced, stopped
+     - 72,786
+     - 208.170 x 138.780
+     - not run
+     - not run
+     - repair_design crashed (signal 11)
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-10
+     - clock tree, SRAMs clocked 40 ps early
+     - 72,786
+     - 208.170 x 138.780
+     - not reported
+     - not reported
+     - 2,081 endpoints, 1,300 delay cells
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-11
+     - clock tree, builder's delay buffers removed
+     - 72,786
+     - 208.170 x 138.780
+     - not reported
+     - not reported
+     - 3,319 endpoints, 3,150 delay cells; skew 173.8 ps
+     - not run
+     - not run
+     - 16,268
+     - 58% (estimate)
+   * - eco-5 to eco-9
+     - ECO stage on planted misses and faults (``eco-5.rst``)
+     - 72,786
+     - 208.170 x 138.780
+     - +10.2 after the setup plant
+     - 0
+     - +4.0 after the hold plant
+     - 0
+     - 0 markers where repaired
+     - not reported
+     - not reported
+   * - place-7
+     - detailed placement (signoff-7)
+     - 72,786
+     - 208.170 x 138.780
+     - 74.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 53.98% at the floorplan
+   * - cts-12
+     - clock tree, chains by leaf (signoff-7)
+     - 72,786
+     - 208.170 x 138.780
+     - 12.0
+     - 0
+     - 3,107 delay cells
+     - not run
+     - not run
+     - 16,285
+     - 58% (estimate)
+   * - route-11
+     - global routing with repair (signoff-7)
+     - 72,786
+     - 208.170 x 138.780
+     - 6.2
+     - 0
+     - +14.6 at SS and FF (estimate), 1,645 delay cells
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - route-12
+     - detailed routing (signoff-7)
+     - 72,786
+     - 208.170 x 138.780
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - eco-10
+     - ECO stage, one slew buffer (signoff-7)
+     - 72,786
+     - 208.170 x 138.780
+     - 53.1
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - signoff-7
+     - whole clean run, SIGNOFF FAIL on the committed views only
+     - 72,786
+     - 208.170 x 138.780
+     - 53.1
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 11,955 cells, 4,377 macros
+     - 58.5%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -422,3 +554,11 @@ trial synthesis of both values and why place-5 and cts-5 were abandoned,
 ``route-9.rst`` the 8-lane build from place-6 to eco-3, and
 ``signoff-4.rst`` its whole sign-off run with eco-4 and signoff-5. Place-6 to
 route-10 were built at commits a218c6f to d86bbac, eco-4 at 841db9f.
+
+``cts-7.rst`` traces the hold buffers of the clock tree step (cts-7 to
+cts-12) and splits the insertion delay by stage. cts-7 to cts-11 reran that
+step on the stitched block of route-9's build with 4 threads; cts-9 to cts-11
+used variants of the balancing step that were not taken into the flow.
+``eco-5.rst`` records the ECO stage on planted misses and faults, and
+``signoff-7.rst`` the clean run, whose final block ``worst-paths.rst``
+excerpts.
