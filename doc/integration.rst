@@ -11,8 +11,9 @@ to place, route, time and power it in the top. The SCUTUM-ATTN interface
 document gives what happens at each port, and the SCUTUM-ATTN specification
 gives the design.
 
-Every figure taken from a run names that run. signoff-7 is the whole
-``make signoff`` run of release 1.0's flow from an empty build.
+Every figure taken from a run names that run. signoff-7 recorded the
+figures of release 1.0's flow from an empty build, and the release run
+signoff-8 repeated every one of them.
 
 Outline and pins
 ----------------
@@ -571,7 +572,7 @@ so includes the insertion delay. Time the top with propagated clocks, since
 with ideal clocks OpenSTA subtracts the model's clock tree delay.
 
 The model has one clock-to-output arc per edge, the latest path. The earliest
-flat arrival at an output lies up to 31.0 ps (SS) and 15.6 ps (FF) before it
+flat arrival at an output lies up to 31.2 ps (SS) and 15.3 ps (FF) before it
 with the early derate, so a hold check at your side on the block's outputs is
 optimistic by that much. ``make check-liberty`` compares every setup, hold
 and clock-to-output arc of both models with flat timing of the extracted

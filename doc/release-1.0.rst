@@ -1,26 +1,27 @@
 SCUTUM-ATTN release 1.0
 =======================
 
-Release 1.0 is the 8-lane block of the commit that adds this note, hardened
-flat on ASAP7 for 1,176 ps at SS and handed to the chip top as a hard
-partition.
+Release 1.0 is the 8-lane block of commit 9f26775, hardened flat on ASAP7
+for 1,176 ps at SS and handed to the chip top as a hard partition.
 
 Runs
 ----
 
-The figures of the release come from signoff-7, one ``make signoff`` from an
-empty build with the flow, checks and configuration of commit 75c6a74,
-``--record`` writing ``runs/signoff.csv``. The release commit differs from
-75c6a74 only in the committed views, records and documents, and the stage
-stamps hold the same content. The release run is
-``make signoff SIGNOFF_FLAGS=--release`` at the release commit from a clean
-checkout and an empty build.
+The release run is signoff-8: ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 9f26775 with an empty
+build folder. It rebuilt the block from synthesis and gave SIGNOFF PASS
+(31 checks passed, the rest not applicable). Every fault and every own check passed, and the record check
+found its figures within tolerance of ``runs/signoff.csv``, which signoff-7
+had written with the flow of commit 75c6a74 (the stage stamps of both
+commits are equal). signoff-9, a second ``make signoff --release`` at
+9f26775 on signoff-7's build folder, rebuilt nothing before the sign-off
+command and also gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value (signoff-7)
+     - value (signoff-8)
    * - setup at SS
      - +53.1 ps
    * - hold at SS, TT, FF, both modes
@@ -60,8 +61,9 @@ views, list each file with its corner and mode.
        each rail; failed on a copy with ``out_valid`` moved
    * - Liberty ``scutum_attn_SS.lib``, ``scutum_attn_FF.lib`` (``func``)
      - ``handoff/``
-     - ``make check-liberty`` passed at SS and FF within 2 ps plus 0.5%;
-       failed on a copy with one setup value moved by 40 ps
+     - ``make check-liberty`` passed at SS and FF within 2 ps plus 0.5%
+       (worst clock-to-output difference -2.7 ps); failed on a copy with one
+       setup value moved by 40 ps
    * - GDS, gate netlist, SPEF at SS, TT and FF, SDC of ``func`` and
        ``shift``, timing reports
      - no (rebuilt by ``make views``)

@@ -936,3 +936,13 @@ grid) then gives the outline below.
 The starting utilization is 53.98%. A value SRAM (84 um) with its halos
 leaves about 50 um of rows below it, and the accumulator stands east of VB
 at the north edge, as in the plan.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+On the workload run at TT the block draws 48.55 mW, of which the SRAM macros
+take 31.07 mW as their own Liberty views give it, and the clock network 4.47
+mW (signoff-7). Fed at the top's M8 straps (SCUTUM-ATTN integration notes, section Power
+grid and IR drop), the static drop is 1.60% on VDD and 1.56% on VSS, against
+3% per rail. Both figures rest on the macros' uncharacterized views and are
+estimates.

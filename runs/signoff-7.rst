@@ -1,10 +1,10 @@
-Clean run: signoff-7
-====================
+Recording run: signoff-7
+========================
 
-signoff-7 is one ``make signoff BUILD_DIR=build/r0 NUM_CORES=8
+signoff-7 is ``make signoff BUILD_DIR=build/r0 NUM_CORES=8
 SIGNOFF_FLAGS=--record`` from an empty build folder, with the flow, checks
-and sign-off configuration of commit 75c6a74. No folder was copied and no
-stage was run by hand. The stage stamps (checksums of every stage's inputs)
+and sign-off configuration of commit 75c6a74. No folder was copied. The
+stage stamps (checksums of every stage's inputs)
 are the same at the release commit, so its stages are named here once:
 place-7, cts-12, route-11 (global routing), route-12 (detailed routing) and
 eco-10. The run first stopped at the floorplan, which wrote end caps and taps
@@ -12,9 +12,11 @@ with open supply pins::
 
     Error: floorplan.tcl, 214 8984 supply pins not on VDD or VSS
 
-The floorplan stage now joins them before it writes its database, and the
-run went on from that stage. The stage after it rebuilt from the new
-floorplan, so every database of the run comes from the same scripts.
+The floorplan stage now joins them before it writes its database. That
+stage was then run by its own make target, and ``make signoff`` was started
+again in the same folder and went on from the power grid, so every database
+of the run comes from the same scripts, but the run was not one unbroken
+``make signoff``. The release run signoff-8 is.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,57 @@ sign-off configuration passed.
 The wire grew by 30,049 um, most of it in the scan links between flops of
 one leaf net, which are longer than links by location. DRC ran on the 59 of
 294 windows that the command sampled, as in signoff-6.
+
+signoff-9: the same build kept
+------------------------------
+
+signoff-9 is ``make signoff BUILD_DIR=build/r0 NUM_CORES=6
+SIGNOFF_FLAGS=--release`` in a fresh checkout of the release commit 9f26775,
+on the build folder of signoff-7. The checkout dates every file anew, and
+make rebuilt nothing before the sign-off command: its log goes from the
+views target straight to ``signoff run``::
+
+    make views
+    make[1]: Entering directory '...'
+    make[1]: Leaving directory '...'
+    ...
+    signoff 1.6d: scutum_attn (block, asap7); logs in .../build/signoff/scutum_attn
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    ...
+    PASS  faults       9 of 9 items passed, 291 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS scutum_attn: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed again, and the pictures it wrote equal the committed
+ones.
+
+signoff-8: the release run
+--------------------------
+
+signoff-8 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit 9f26775 with an empty build folder, run once from
+synthesis to the own checks. Its stages repeated signoff-7's exactly (2,958
+hold endpoints and 3,107 delay cells at the clock tree step, the same slack
+before and after the ECO stage), its LEF and Liberty views are byte for byte
+the committed ones, and of its 112 figures only the RTL simulation's run
+time differs from signoff-7's::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 286 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS scutum_attn: 31 passed; not applicable: frozen, antenna, levels
+
+It took 2 hours 5 minutes to the sign-off verdict on 8 threads, with
+other runs sharing the machine for about its first 85 minutes.
+
+A second ``make signoff SIGNOFF_FLAGS=--release`` in the same checkout, on
+signoff-8's own build folder, also went straight from the views target to
+the sign-off command (``rebuilt`` passing first) and was stopped there::
+
+    make views
+    make[1]: Entering directory '...'
+    make[1]: Leaving directory '...'
+    ...
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s

@@ -527,6 +527,28 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 59 of 294 windows)
      - 11,955 cells, 4,377 macros
      - 58.5%
+   * - signoff-8
+     - release run at 9f26775 from a clean checkout, SIGNOFF PASS
+     - 72,786
+     - 208.170 x 138.780
+     - 53.1
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 11,955 cells, 4,377 macros
+     - 58.5%
+   * - signoff-9
+     - second make signoff --release at 9f26775 on signoff-7's build, nothing rebuilt, SIGNOFF PASS
+     - 72,786
+     - 208.170 x 138.780
+     - 53.1
+     - 0
+     - +1.4 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 11,955 cells, 4,377 macros
+     - 58.5%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -560,5 +582,5 @@ cts-12) and splits the insertion delay by stage. cts-7 to cts-11 reran that
 step on the stitched block of route-9's build with 4 threads; cts-9 to cts-11
 used variants of the balancing step that were not taken into the flow.
 ``eco-5.rst`` records the ECO stage on planted misses and faults, and
-``signoff-7.rst`` the clean run, whose final block ``worst-paths.rst``
-excerpts.
+``signoff-7.rst`` the recording run signoff-7, the release run signoff-8
+and signoff-9, whose final block ``worst-paths.rst`` excerpts.

@@ -11,7 +11,7 @@ timing reports.
 
 ![Routed block](runs/layout.png)
 
-The routed block of run signoff-7 (cells and signal wires, without the supply
+The routed block of run signoff-8 (cells and signal wires, without the supply
 grid), written by `make picture`, which also draws the floorplan below with
 the macros named and the cells coloured by unit.
 
@@ -19,13 +19,14 @@ the macros named and the cells coloured by unit.
 
 ## Status
 
-Release 1.0 is the flow and the views of this commit (`doc/release-1.0.rst`).
-Its figures come from signoff-7, one `make signoff` from an empty build at 8
-threads: every check of the sign-off command passed except `rebuilt`, which
-compared the views then in `handoff/` with the ones that this run built and
-which `make handoff` then committed, and every own check passed. The release
-run is `make signoff SIGNOFF_FLAGS=--release` at this commit from a clean
-checkout and an empty build.
+Release 1.0 is commit 9f26775 (`doc/release-1.0.rst`). Its release run
+signoff-8, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean
+checkout of that commit with an empty build folder, rebuilt the block from
+synthesis and gave SIGNOFF PASS (31 checks passed, the rest not applicable), with every fault and every own
+check passing and its figures within the record check's tolerance of
+`runs/signoff.csv`. A second `make signoff` at that commit with the build kept rebuilt
+nothing before the sign-off command, both on signoff-8's build and on
+signoff-7's (signoff-9, which went on to SIGNOFF PASS). `signoff/pending` is empty.
 
 The RTL is frozen at commit c777642, the last commit that changed `rtl/` or
 `sim/`. The outline is final: die 208.170 x 138.780 um (die_area_um2
@@ -33,35 +34,34 @@ The RTL is frozen at commit c777642, the last commit that changed `rtl/` or
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +53.1 ps worst slack | signoff-7 |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +9.2 ps at SS, +7.7 ps at TT, +1.4 ps at FF, the same in `func` and `shift` | signoff-7 |
-| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 42.4, 31.0 and 28.6 ps at SS, TT and FF | signoff-7, `make clock-tree-report` |
-| clock insertion and skew | none given | `core_clk` 343.9 ps and 71.0 ps at SS, 254.5 ps and 52.6 ps at TT, 204.2 ps and 46.8 ps at FF | signoff-7, `make clock-tree-report` |
-| clock-pin slew | 60 ps at TT | 39.8 ps (51.8 ps at SS, 36.2 ps at FF) | signoff-7 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-7 |
-| port buffers | a buffer at every switching port | passed, 319 input buffers kept by dont_touch, their supply pins joined where they are made | signoff-7 |
-| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions in every stalled unit pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +176.6 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-7 |
-| routing | M1 to M7, no marker, no open or short | passed, 461,553 um of wire, 802,930 vias, 0 router markers | signoff-7 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,471 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-7 |
-| static IR drop | 3% per rail | 1.60% VDD (11.2 mV), 1.56% VSS | signoff-7 |
-| power | none given | 48.55 mW at TT on the workload run, of which 31.07 mW in the SRAM macros (their own Liberty views), 4.47 mW clock, 1.16 mW leakage | signoff-7 |
-| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks, with the R13 width pattern and the first block of every restart | signoff-7 (bench `+test=workload`) |
-| bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists; 5 short runs pass at 16 lanes | signoff-7 (bench, gatesim), `make check-lanes` |
-| equivalence | final netlist equals synthesis and RTL | proved for all 13,220 registers, 76 outputs and 1,043 macro inputs with `scan_en` at 0 | signoff-7 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-7 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-7 |
-| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes after synthesis (89,832 at 16), 81,247 placed cells with fill excluded | synth-2, signoff-7 |
-| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 58.5% after routing | signoff-7 |
-| SLVT share | at most 32% of cells | 8.2% after synthesis, 3.6% after placement | `make checks` in signoff-7 |
-| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the final netlist | `make check-scan` in signoff-7 |
-| four-state reset | no control output unknown after reset | passed, both resets and each alone | `make check-four-state` in signoff-7 |
-| hand-off views | LEF and Liberty at SS and FF match the block | the committed LEF and Liberty models equal the rebuilt ones; `make check-liberty` and `make check-lef` pass | signoff-7 |
+| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +53.1 ps worst slack | signoff-8 |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +9.2 ps at SS, +7.7 ps at TT, +1.4 ps at FF, the same in `func` and `shift` | signoff-8 |
+| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 42.4, 31.0 and 28.6 ps at SS, TT and FF | signoff-8, `make clock-tree-report` |
+| clock insertion and skew | none given | `core_clk` 343.9 ps and 71.0 ps at SS, 254.5 ps and 52.6 ps at TT, 204.2 ps and 46.8 ps at FF | signoff-8, `make clock-tree-report` |
+| clock-pin slew | 60 ps at TT | 39.8 ps (51.8 ps at SS, 36.2 ps at FF) | signoff-8 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-8 |
+| port buffers | a buffer at every switching port | passed, 319 input buffers kept by dont_touch, their supply pins joined where they are made | signoff-8 |
+| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions in every stalled unit pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +176.6 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-8 |
+| routing | M1 to M7, no marker, no open or short | passed, 461,553 um of wire, 802,930 vias, 0 router markers | signoff-8 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,471 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-8 |
+| static IR drop | 3% per rail | 1.60% VDD (11.2 mV), 1.56% VSS | signoff-8 |
+| power | none given | 48.55 mW at TT on the workload run, of which 31.07 mW in the SRAM macros (their own Liberty views), 4.47 mW clock, 1.16 mW leakage | signoff-8 |
+| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks, with the R13 width pattern and the first block of every restart | signoff-8 (bench `+test=workload`) |
+| bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists; 5 short runs pass at 16 lanes | signoff-8 (bench, gatesim), `make check-lanes` |
+| equivalence | final netlist equals synthesis and RTL | proved for all 13,220 registers, 76 outputs and 1,043 macro inputs with `scan_en` at 0 | signoff-8 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-8 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-8 |
+| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes after synthesis (89,832 at 16), 81,247 placed cells with fill excluded | synth-2, signoff-8 |
+| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 58.5% after routing | signoff-8 |
+| SLVT share | at most 32% of cells | 8.2% after synthesis, 3.6% after placement | `make checks` in signoff-8 |
+| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the final netlist | `make check-scan` in signoff-8 |
+| four-state reset | no control output unknown after reset | passed, both resets and each alone | `make check-four-state` in signoff-8 |
+| hand-off views | LEF and Liberty at SS and FF match the block | the committed LEF and Liberty models equal the rebuilt ones (`rebuilt`); `make check-liberty` and `make check-lef` pass | signoff-8 |
 
-signoff-7 is `make signoff BUILD_DIR=build/r0 NUM_CORES=8 SIGNOFF_FLAGS=--record`
-from an empty build folder, with the flow, checks and configuration of
-commit 75c6a74; the stage stamps show the same content at this commit. Its
-stage runs are place-7, cts-12, route-11, route-12 and eco-10
-(`runs/signoff-7.rst`). Timing rests on the SRAM macros' typical-only view, so every slack
+The figures were first recorded by signoff-7 (`--record`, with the flow of
+commit 75c6a74, whose stage stamps equal those of the release commit), and
+signoff-8 repeated them. The stage runs are place-7, cts-12, route-11,
+route-12 and eco-10 (`runs/signoff-7.rst`). Timing rests on the SRAM macros' typical-only view, so every slack
 figure through them is an estimate, and so are the power and IR-drop figures.
 
 ## Hold repair and the clock tree
@@ -146,8 +146,8 @@ reads in place. Python 3 with pytest runs the model tests.
   arrives 32 ps after the launching register. Flat timing at the top can read
   hold inside a block a few picoseconds worse than the block alone.
 - The Liberty models have one clock-to-output arc per edge, so a hold check
-  at the top on the block's outputs is optimistic by up to 31.0 ps at SS and
-  15.6 ps at FF. Their setup and hold values are written from the same flat
+  at the top on the block's outputs is optimistic by up to 31.2 ps at SS and
+  15.3 ps at FF. Their setup and hold values are written from the same flat
   figures that `make check-liberty` compares, so only the clock-to-output
   arcs are compared independently.
 - The ECO stage stops on the worst slack only, so a slack that falls but
