@@ -315,7 +315,10 @@ worst-paths: $(BUILD_DIR)/6_final.odb
 
 # Hold misses by cause, before and after the clock tree step's hold repair,
 # in both modes at SS and FF, one corner a session
+# The last run must fail, in shift at FF with the kit's clock gate views,
+# which pass no rising edge to the gated registers while scan_en is high.
 .PHONY: hold-report
+HOLD_BAD_DIR := $(BUILD_DIR)/checks/hold_kit_gates
 hold-report: $(BUILD_DIR)/8_cts.odb
 	for stage in 8_cts_tree 8_cts; do \
 	  for mode in func shift; do \
@@ -325,6 +328,46 @@ hold-report: $(BUILD_DIR)/8_cts.odb
 	    done; \
 	  done; \
 	done
+	mkdir -p $(HOLD_BAD_DIR)
+	! ODB=$(BUILD_DIR)/8_cts_tree.odb MODE=shift CORNERS=FF KIT_CLOCK_GATES=1 BUILD_DIR=$(HOLD_BAD_DIR) \
+	  $(CHECK) scripts/hold_report.tcl > $(HOLD_BAD_DIR)/kit_gates.log 2>&1
+	grep "^FAIL .* register clock pins have no clock arrival in shift at FF" $(HOLD_BAD_DIR)/kit_gates.log
+	@echo "hold-report: every register was clocked, and the kit's clock gate views failed"
+
+# Hold at the global routes against extraction
+# Hold slack by endpoint, as global routing's hold repair sees it (scan_en
+# released), at the global routes and from the routed block's SPEF. The
+# global routing stage runs again from 8_cts.odb in a folder of its own,
+# since only its own session holds its routes, and its database must equal
+# the one in BUILD_DIR. Each extracted corner takes a session of its own. The
+# databases are read where they stand, so no flow stage is built for them.
+# The summary must then fail on a copy of one file with an unreadable line.
+HOLD_ESTIMATE_DIR ?= $(BUILD_DIR)/hold/estimate
+HOLD_STAGE_DIR := $(HOLD_ESTIMATE_DIR)/global_route
+.PHONY: hold-estimate
+hold-estimate:
+	rm -rf $(HOLD_STAGE_DIR) $(HOLD_ESTIMATE_DIR)/{global_route,extracted}_{FF,SS}.txt
+	mkdir -p $(HOLD_STAGE_DIR)
+	ln -s $(abspath $(BUILD_DIR)/8_cts.odb) $(HOLD_STAGE_DIR)/8_cts.odb
+	$(BOTH_CORNERS) BUILD_DIR=$(HOLD_STAGE_DIR) OUT=$(HOLD_ESTIMATE_DIR) $(OPENROAD) scripts/route_estimate.tcl \
+	  > $(HOLD_ESTIMATE_DIR)/global_route.log 2>&1 || { tail -5 $(HOLD_ESTIMATE_DIR)/global_route.log; exit 1; }
+	grep "^route_estimate: " $(HOLD_ESTIMATE_DIR)/global_route.log
+	cmp $(HOLD_STAGE_DIR)/9_global_route.odb $(BUILD_DIR)/9_global_route.odb \
+	  || { echo "FAIL hold-estimate: the global routing stage did not repeat $(BUILD_DIR)/9_global_route.odb"; exit 1; }
+	for corner in FF SS; do \
+	  CORNERS=$$corner ODB=$(BUILD_DIR)/10_route.odb SPEF=$(BUILD_DIR)/10_route.spef OUT=$(HOLD_ESTIMATE_DIR) \
+	    BUILD_DIR=$(HOLD_ESTIMATE_DIR) $(CHECK) scripts/route_estimate.tcl > $(HOLD_ESTIMATE_DIR)/extracted_$$corner.log 2>&1 \
+	    || { tail -5 $(HOLD_ESTIMATE_DIR)/extracted_$$corner.log; exit 1; }; \
+	  grep "^route_estimate: " $(HOLD_ESTIMATE_DIR)/extracted_$$corner.log; \
+	done
+	python3 scripts/route_estimate.py --out $(HOLD_ESTIMATE_DIR) \
+	  --pair FF $(HOLD_ESTIMATE_DIR)/global_route_FF.txt $(HOLD_ESTIMATE_DIR)/extracted_FF.txt \
+	  --pair SS $(HOLD_ESTIMATE_DIR)/global_route_SS.txt $(HOLD_ESTIMATE_DIR)/extracted_SS.txt
+	python3 tests/cases/bad_route_estimate.py $(HOLD_ESTIMATE_DIR)/extracted_FF.txt $(HOLD_ESTIMATE_DIR)/bad_extracted_FF.txt kv_ready
+	! python3 scripts/route_estimate.py --out $(HOLD_ESTIMATE_DIR)/bad \
+	  --pair FF $(HOLD_ESTIMATE_DIR)/global_route_FF.txt $(HOLD_ESTIMATE_DIR)/bad_extracted_FF.txt > $(HOLD_ESTIMATE_DIR)/bad.log 2>&1
+	grep "^FAIL route_estimate: .*bad_extracted_FF.txt line [0-9]*: cannot parse" $(HOLD_ESTIMATE_DIR)/bad.log
+	@echo "hold-estimate: both corners joined, and the copy with an unreadable line failed"
 
 # Feed points of the top's M8 straps for the static drop analysis, written
 # into signoff/scutum_attn.power.toml from the power grid

@@ -87,6 +87,9 @@ gate's test enable is held at 1, and OpenSTA then passes no clock edge
 through the gate, so the gated registers (91% of them) are left untimed
 there. The repair therefore works in ``func`` with ``scan_en`` released,
 which times every ``SI`` pin, and sign-off times both modes in full.
+The ``shift`` counts of this record leave out every gated register, and the
+cause given here is not the whole one (section Correction of the shift
+counts).
 
 Fix
 ---
@@ -240,3 +243,116 @@ the port registers lay 92.7 ps from the mean, over the 58.8 ps allowed. It
 needed 3,150 delay cells. A balancing step that can move a branch several
 levels at once is the next thing to try, and the tree of the flow is left as
 cts-8 built it.
+
+Correction of the shift counts
+------------------------------
+
+OpenSTA does pass a clock through a clock gate whose test enable is held at
+1, but only its falling edge. The kit's ``ICGx*`` views give ``CLK`` to
+``GCLK`` a default arc, which carries both edges, and a second arc for the
+fall only under the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` at 1
+that condition is true, and OpenSTA then disables the default arc. This is
+``report_edges`` on the gate of the value unpacker's first payload entry, in
+``shift`` at FF on ``8_cts_tree.odb``::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 12.95:14.49
+      v -> v 12.36:13.79
+    CLK -> GCLK combinational
+      Disabled by constant
+      Condition: !ENA*!SE
+      v -> v 12.48:13.93
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 12.36:13.79
+
+No rising edge reaches a gated register, so 11,889 of the 13,228 register
+clock pins had no clock arrival and none of their checks was timed. The
+count is the same with ``set_logic_one`` on ``scan_en`` in place of the case
+analysis. In ``func``, and with ``scan_en`` released, the condition is
+unknown and the default arc stays in use, so every register is clocked there
+and the clock tree step's repair was not affected. The sign-off command
+reads these cells without the condition and times all 13,228 registers in
+both modes. Its ``shift`` hold report at FF on the release 1.0 block has a
+scan link between two gated registers as its second worst path
+(``u_weighted_sum/g_entry[1].stored_sum[2]`` to the ``SI`` pin of
+``u_value_unpack/u_core/u_payload/g_entry[0].stored[218]``, +2.4 ps).
+
+``scripts/hold_report.tcl`` and ``scripts/worst_paths.tcl`` now read every
+SEQ library from a copy in the build folder without that condition
+(``scripts/clock_gate_views.tcl``), and they stop when a register clock pin
+has no clock arrival. ``make hold-report`` ends with a run on the kit's
+views, which must fail::
+
+    FAIL 11889 of 13228 register clock pins have no clock arrival in shift at FF, first u_config_ring/holding_blocks[0]$_DFF_P_/CLK
+
+hold-1 is the report of commit 9f26775 and hold-2 the corrected one, both on
+``8_cts_tree.odb`` and ``8_cts.odb`` of the release 1.0 build (signoff-8),
+which are the same files as cts-12's in signoff-7. Each corner and mode ran
+in a session of its own with 2 threads and placement-estimated wires. The
+misses are given by class as scan, data, SRAM and input, then in total.
+
+.. list-table:: Hold misses, hold-1 and hold-2
+   :header-rows: 1
+
+   * - database
+     - mode
+     - corner
+     - hold-1
+     - hold-2
+   * - ``8_cts_tree``
+     - ``func``
+     - SS
+     - 210, 17, 252, 280 (759)
+     - 210, 17, 252, 280 (759)
+   * - ``8_cts_tree``
+     - ``func``
+     - FF
+     - 591, 642, 629, 319 (2,181)
+     - 591, 642, 629, 319 (2,181)
+   * - ``8_cts_tree``
+     - ``shift``
+     - SS
+     - 0, 0, 0, 41 (41)
+     - 210, 17, 252, 280 (759)
+   * - ``8_cts_tree``
+     - ``shift``
+     - FF
+     - 1, 0, 37, 46 (84)
+     - 591, 642, 629, 319 (2,181)
+   * - ``8_cts``
+     - ``func``
+     - SS
+     - 0
+     - 0
+   * - ``8_cts``
+     - ``func``
+     - FF
+     - 0, 0, 0, 26 (26)
+     - 0, 0, 0, 26 (26)
+   * - ``8_cts``
+     - ``shift``
+     - SS
+     - 0
+     - 0
+   * - ``8_cts``
+     - ``shift``
+     - FF
+     - 0
+     - 0, 0, 0, 26 (26)
+
+In hold-2 every ``shift`` report equals the ``func`` report of the same
+database and corner, class by class and in every mean, since hold does not
+depend on the period and both modes keep the same checks. The ``func``
+reports are the same in hold-1 and hold-2. Of the 4,082 scan links across
+clock gates that failed before the chains were linked again (cts-7), none
+could show in ``shift`` with the kit's views, because the capturing flop of
+each is below a clock gate. The 85 of cts-7 were not rerun.
+
+``make worst-paths`` had the same fault. On the final block of signoff-8
+with the views' SPEF, its worst hold path in ``shift`` at FF is now the
+``func`` one (+1.4 ps on ``wdata_in[61]`` of an ingress SRAM), where it had
+been +11.6 ps on ``waddr_in[2]``. The shift timing reports of ``make views``
+still come from the kit's views. TT was not run, and ``make hold-report``
+itself was not run as one command, only its sessions and its failing run.

@@ -5,7 +5,8 @@
 # register pair is placed on the clock tree by the last net that its two
 # clock paths share.
 # Usage: ODB=db MODE=func|shift CORNERS=SS|FF BUILD_DIR=dir [SPEF=file] [MARGIN=ps]
-#        openroad -exit -no_init scripts/hold_report.tcl
+#        [KIT_CLOCK_GATES=1] openroad -exit -no_init scripts/hold_report.tcl
+source [file dirname [info script]]/clock_gate_views.tcl
 source [file dirname [info script]]/../flow/setup.tcl
 
 if {[llength $timing_corners] != 1} {
@@ -32,6 +33,7 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+stop_on_unclocked_registers "$label at $corner"
 
 # Walk a clock pin up the tree
 # Returns the nets from the register's leaf net to the port's net, each with
@@ -111,7 +113,7 @@ proc branch_kind {launch capture common_index} {
 set uncertainty 8.0
 set paths [find_timing_paths -path_delay min -group_path_count 200000 -endpoint_path_count 1 -slack_max $margin]
 set report [open $build/reports/hold_${label}_$corner.txt w]
-puts $report "hold misses in $label at $corner, slack below $margin ps, $parasitics"
+puts $report "hold misses in $label at $corner, slack below $margin ps, $parasitics, $clock_gate_views"
 puts $report "database $::env(ODB)"
 puts $report ""
 array set count {}

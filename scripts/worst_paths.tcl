@@ -1,4 +1,5 @@
 # Worst timing paths of the final block
+source scripts/clock_gate_views.tcl
 source flow/setup.tcl
 
 if {[llength $timing_corners] != 1} {
@@ -46,9 +47,10 @@ set annotation [utl::redirectStringEnd]
 if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
   error "worst_paths: cannot read the parasitic annotation report"
 }
+stop_on_unclocked_registers "$mode at $corner"
 
 set report [open $out_file w]
-puts $report "$mode at $corner, [file tail $spef] ($unannotated drivers without parasitics)"
+puts $report "$mode at $corner, [file tail $spef] ($unannotated drivers without parasitics), $clock_gate_views"
 puts $report ""
 
 # Write the worst path between two pins

@@ -101,7 +101,7 @@ them. Removing those buffers cut insertion by 53 ps but left 174 ps of skew
 | `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check and the global stall check, each also on a bad input that must fail |
 | `make clock-tree-report` | insertion delay by stage, skew and port-register spread of the routed, extracted tree at SS, TT and FF, and a slowed copy that must fail |
 | `make worst-paths` | the worst setup endpoints at SS, the worst hold path at FF in each mode and the worst port path of each edge |
-| `make hold-report` | hold misses by cause before and after the clock tree step's repair |
+| `make hold-report` | hold misses by cause before and after the clock tree step's repair, in both modes, and a run on the kit's clock gate views that must fail |
 | `make check-eco` | the ECO stage on planted misses and faults, on a copy of the routed block |
 | `make checks` | outline, SLVT share and floorplan checks on the built databases |
 | `make picture` | the pictures `runs/layout.png` and `runs/floorplan.png` |
