@@ -38,15 +38,30 @@ foreach inst [$block getInsts] {
 }
 puts "Took [llength $macro_clocks] SRAM clock pins off core_clk"
 
+# Lay out the tree's first stages
+# Every register then hangs below a clock gate or a register stage at the
+# centroid of its registers, and the root buffer stands at the clock pin.
+source [file dirname [info script]]/clock_plan.tcl
+place_gates_at_centroids core_clk ICGx3_ASAP7_75t_L
+add_register_stages core_clk 16 BUFx4_ASAP7_75t_L
+add_root_buffer core_clk BUFx16f_ASAP7_75t_L
+
 # Build the tree in LVT buffers
+# The builder still inserts delay buffers with a derate of 0, up to three in
+# series, and puts a root buffer of its own 40 um behind the one at the pin.
+# Both are removed, and the balancing step below measures the branches
+# instead.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -delay_buffer_derate 0 \
   -apply_ndr none \
   -repair_clock_nets
+remove_delay_buffers
+remove_builder_root core_clk_root
 
 # Walk a clock through its buffers
 # Each net below the port gets a role: trunk (buffers only), leaf (register
@@ -67,7 +82,7 @@ proc clock_nets {port} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
+      if {[string match BUF* $master] || [string match clkbal_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend queue [list $output $kind]
@@ -94,32 +109,35 @@ proc clock_nets {port} {
 set core_nets [clock_nets core_clk]
 set ring_nets [clock_nets ring_clk]
 
-# Give each SRAM a leaf buffer of its own
-# The buffer is placed beside the macro's clock pins and driven from the net
-# that feeds the nearest ungated leaf buffer, so the macro sits one buffer
-# below the same branch as the registers around it. Hanging the pins straight
-# on a leaf net put up to 72 um of wire behind a loaded leaf buffer, which
-# clocked the value SRAMs 149 ps after their neighbours at SS. A BUFx4 there
-# gave the two 25 fF pins a slew of 124 ps at SS (cts-2), so it is a BUFx12f.
+# Give each SRAM a clock buffer of its own on the trunk
+# The buffer is placed beside the macro's clock pins and driven from the
+# input net of the nearest trunk buffer, above every clock gate and register
+# stage, so that the balancing step can clock the macro ahead of the
+# registers. A BUFx4 there gave the two 25 fF pins a slew of 124 ps at SS
+# (cts-2), so it is a BUFx12f.
 proc center_of {inst} {
   global dbu
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-set leaf_buffers {}
-dict for {net role} $core_nets {
-  if {$role ne "leaf"} {
-    continue
-  }
+set trunk_buffers {}
+set queue [list [$block findNet core_clk_root]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-      lappend leaf_buffers [list [[$buffer findITerm A] getNet] {*}[center_of $buffer]]
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [string match clkstage_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend trunk_buffers [list $net {*}[center_of $inst]]
+      lappend queue $output
     }
   }
 }
-if {![llength $leaf_buffers]} {
-  error "core_clk has no buffered leaf net"
+if {![llength $trunk_buffers]} {
+  error "core_clk has no trunk buffer"
 }
 set macro_pins {}
 foreach iterm $macro_clocks {
@@ -134,7 +152,7 @@ dict for {name pins} $macro_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set best {}
   set best_distance inf
-  foreach leaf $leaf_buffers {
+  foreach leaf $trunk_buffers {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -153,18 +171,20 @@ dict for {name pins} $macro_pins {
   set side [expr {[$macro getOrient] eq "MY" ? 3.0 : -3.0}]
   $buffer setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s: clkbuf_sram_%d on %s, %.1f um from the nearest leaf buffer" $name $index [$best getName] $best_distance]
+  puts [format "%s: clkbuf_sram_%d on %s, %.1f um from the nearest trunk buffer" $name $index [$best getName] $best_distance]
   incr index
 }
 
 # Repair the slow clock nets and balance the branches by measurement
-# The builder's own estimate left the gated branches 140 ps apart at SS and
-# the port registers 67 ps from the mean (cts-2), against 58.8 ps allowed.
-# The constraints are read again with propagated clocks, so that the port
-# delays count from the registers' mean arrival.
+# Without the builder's delay buffers the branches lay 125 ps apart at SS
+# (cts-14). The constraints are read again with propagated clocks, so that
+# the port delays count from the registers' mean arrival. The SRAMs are
+# clocked 35 ps ahead of the registers, which meets most of their 50 ps hold
+# time without delay cells and costs the paths into them that much setup.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source [file dirname [info script]]/clock_balance.tcl
+set sram_lead 35.0
 repair_clock_slew
 balance_clock core_clk
 set core_nets [clock_nets core_clk]

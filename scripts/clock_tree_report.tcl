@@ -59,7 +59,7 @@ if {$routed} {
     dict set clock_nets [$net getName] 1
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|ICG|HB)} $master]} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -293,8 +293,44 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
+# Count the balance cells in series
+# The longest run of balance cells (clkbal_*) or builder's delay buffers
+# (delaybuf_*) on any clock path, registers and SRAM pins alike.
+set longest_series 0
+set longest_pin ""
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set run 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {^(clkbal|delaybuf)_} [$driver getName]]} {
+      incr run
+      if {$run > $longest_series} {
+        set longest_series $run
+        set longest_pin [get_full_name $pin]
+      }
+    } else {
+      set run 0
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+
 # Add the worst clock pin slew of registers and SRAMs
 puts $report ""
+puts $report [format "longest series of balance cells or delay buffers %d, at %s" $longest_series $longest_pin]
 foreach kind {registers SRAMs} {
   set worst_slew 0.0
   set worst_pin ""
