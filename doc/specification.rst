@@ -805,6 +805,59 @@ The control bits of the ring cross into the core through two-flip-flop
 synchronizers. The status bits and counters cross into the ring as a snapshot,
 described in the next section.
 
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` pin is on the south edge, at the middle of the die. A
+``BUFx16f`` root buffer stands next to it and drives the first level of the
+tree directly. The tree builder's own root buffer, which it puts 40 um behind
+the pin, is removed.
+
+Every ``core_clk`` register hangs below exactly one branch point, so that
+every register sees the same kind of path: trunk, branch point, subtree.
+
+* Each of the 95 clock gates is moved to the centroid of its registers and
+  sized to ``ICGx3``. An ``ICGx1`` there took 53 ps at SS to drive the first
+  buffer of its subtree.
+* The 1,222 registers without a clock gate are split by location into 16
+  groups, and each group has a ``BUFx4`` register stage at its centroid, which
+  stands where a clock gate would.
+* The tree builder builds a subtree below each branch point and the trunk to
+  the branch points. Its delay buffers are removed, since in release 1.0 it
+  chained six of them in front of the ungated registers to match its own
+  estimate of the gated subtrees.
+
+The branches are then balanced by measurement, at SS with the placement
+estimate. A branch that lies more than 15 ps above the median branch is moved
+one level up the trunk, for up to three passes. Each early branch then gets at
+most two balance cells in front of its branch point, chosen from ``BUFx2``,
+``BUFx3``, ``BUFx4`` and ``HB1xp67`` to ``HB4xp67`` to meet one target
+latency. No path through the tree passes more than two balance cells in
+series.
+
+Each SRAM clock pin has a ``BUFx12f`` of its own beside the macro, hung on the
+trunk net that clocks the macro 35 ps ahead of the registers' target. The
+macros' Liberty view asks for 50 ps of hold on every input, and that offset
+meets most of it without delay cells. The paths into the macros (address,
+write data and enables) lose the same 35 ps of setup, and the paths out of
+them gain it.
+
+.. list-table:: Clock tree targets, on the extracted final block
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - ``core_clk`` insertion delay at SS
+     - at most 300 ps
+   * - ``core_clk`` register skew at SS
+     - at most 45 ps
+   * - port registers from the mean arrival, at SS, TT and FF
+     - within 58.8 ps
+   * - register clock pin slew at TT
+     - at most 60 ps
+   * - balance cells or delay buffers in series
+     - at most 2
+
 Status bits and counters
 ------------------------
 
