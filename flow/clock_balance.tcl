@@ -1,23 +1,18 @@
 # Balance the branches of the built clock tree by measurement
 #
-# The tree builder balances the subtrees of the clock gates and register
-# stages from its own delay estimate, which left them 125 ps apart once its
-# delay buffers were taken out (cts-13). This step times the built tree with
-# the placement estimate at the slow corner and brings each branch to one
-# target latency, the mean of all registers of the clock as the builder left
-# them (the SRAM clock pins to that target less sram_lead ps):
+# A branch is the subtree below a clock gate's CLK pin, a register stage's
+# input or an SRAM's own clock buffer's input (its handle). It hangs on a
+# trunk net, directly or through up to max_series balance cells. The tree is
+# timed at the slow corner with the placement estimate, and the late
+# derate, in every pass.
 #
-# - a branch is the subtree below a clock gate's CLK pin, a register stage's
-#   input or an SRAM's own clock buffer's input (its handle), and it hangs
-#   on a trunk net, directly or through balance buffers;
-# - each pass picks for every branch that is off by more than
-#   balance_tolerance the trunk net within balance_reach um, and the number
-#   of balance buffers up to max_series, whose predicted latency comes
-#   closest to the target, and hangs the branch there.
-#
-# A trunk net's arrival is predicted from its driver's output and the
-# distance to the handle. Each pass re-times the tree, and the loop stops
-# when no branch moves or after balance_passes passes.
+# Once the builder's delay buffers were taken out, the branches lay 125 ps
+# apart (cts-14). Branches more than late_limit ps above the median are
+# moved one level up the trunk, a pass at a time. The target is then fixed
+# at the latest branch less the tolerance, at most target_limit ps above the
+# median, and every branch gets the series of balance cells that brings it
+# closest to the target, less sram_lead for an SRAM and input_lead for a
+# branch of input registers.
 
 set balance_tolerance 6.0
 set move_passes 3
@@ -32,6 +27,12 @@ set balance_reach 60.0
 set wire_delay_per_um 0.12
 set max_series 2
 set sram_lead 0.0
+
+# A branch whose registers mostly capture input ports leads by input_lead
+# ps. Their minimum input budget is 0 ps against the mean arrival, so each
+# such register needed a delay cell of about 23 ps at FF (cts-20), while
+# their inputs had over 100 ps of setup to spare.
+set input_lead 20.0
 
 # Late arrival of the rising edge at a clock pin in ps. With SS and FF
 # loaded this is the slow corner's, and with the late derate on every stage
@@ -345,10 +346,56 @@ proc weighted_median {measured} {
   }
 }
 
+# Registers that capture a data input port, through buffers only
+proc input_registers {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ring_clk scan_en}} {
+      continue
+    }
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+
 proc balance_clock {port} {
   global balance_tolerance balance_buffers balance_reach wire_delay_per_um sram_lead move_passes tune_passes
-  global late_limit target_limit
+  global late_limit target_limit input_lead
   set choices [series_choices]
+  set inputs [input_registers]
+  set leads {}
+  dict for {handle branch} [clock_branches $port] {
+    lassign $branch kind pins
+    set count 0
+    foreach pin $pins {
+      if {[dict exists $inputs [file dirname $pin]]} {
+        incr count
+      }
+    }
+    if {$kind eq "registers" && 2 * $count >= [llength $pins]} {
+      dict set leads $handle $input_lead
+      puts "clock balance: [[$handle getInst] getName] leads by $input_lead ps, $count of [llength $pins] registers on input ports"
+    }
+  }
 
   # Move the late branches up, one level a pass
   # A branch is late when its bare latency lies more than late_limit ps
@@ -421,7 +468,7 @@ proc balance_clock {port} {
     }
     set order {}
     dict for {handle entry} $measured {
-      set goal [expr {$target - ([lindex $entry 0] eq "sram" ? $sram_lead : 0.0)}]
+      set goal [expr {$target - ([lindex $entry 0] eq "sram" ? $sram_lead : 0.0) - ([dict exists $leads $handle] ? [dict get $leads $handle] : 0.0)}]
       lappend order [list $handle [expr {abs([lindex $entry 2] - $goal)}]]
     }
     set worst 0.0
@@ -430,7 +477,7 @@ proc balance_clock {port} {
     foreach item [lsort -real -decreasing -index 1 $order] {
       set handle [lindex $item 0]
       lassign [dict get $measured $handle] kind size latency tap tap_arrival bare
-      set goal [expr {$target - ($kind eq "sram" ? $sram_lead : 0.0)}]
+      set goal [expr {$target - ($kind eq "sram" ? $sram_lead : 0.0) - ([dict exists $leads $handle] ? [dict get $leads $handle] : 0.0)}]
       set offset [expr {$latency - $goal}]
       set worst [expr {max($worst, abs($offset))}]
       if {abs($offset) <= $balance_tolerance} {

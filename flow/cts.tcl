@@ -179,12 +179,13 @@ dict for {name pins} $macro_pins {
 # Without the builder's delay buffers the branches lay 125 ps apart at SS
 # (cts-14). The constraints are read again with propagated clocks, so that
 # the port delays count from the registers' mean arrival. The SRAMs are
-# clocked 35 ps ahead of the registers, which meets most of their 50 ps hold
-# time without delay cells and costs the paths into them that much setup.
+# balanced to 45 ps ahead of the target, which put them about 35 ps ahead of
+# the registers' mean (cts-21). That meets most of their 50 ps hold time
+# without delay cells and costs the paths into them that much setup.
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source [file dirname [info script]]/clock_balance.tcl
-set sram_lead 35.0
+set sram_lead 45.0
 repair_clock_slew
 balance_clock core_clk
 set core_nets [clock_nets core_clk]

@@ -41,7 +41,38 @@ proc clock_leaf {inst} {
   return [$net getName]
 }
 
-# Group a chain's flops by leaf net
+# The branch point above a clock leaf net: a clock gate, a register stage
+# or the root
+proc leaf_branch {leaf} {
+  global block
+  set net [$block findNet $leaf]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    set name [$driver getName]
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clkstage_* $name]} {
+      return $name
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return root
+    }
+    set net $input
+  }
+}
+
+# Group a chain's flops by leaf net, and the leaf nets by branch
+# Leaf groups below one branch point follow each other, so that a link
+# between two leaves still shares the clock path down to that branch. The
+# branches are ordered by the mean position of their flops in the old chain,
+# and the leaves of a branch likewise.
 proc leaf_order {names} {
   global block
   set groups {}
@@ -50,13 +81,24 @@ proc leaf_order {names} {
     dict lappend groups [clock_leaf [$block findInst $name]] [list $index $name]
     incr index
   }
+  set branch_sum {}
+  set branch_count {}
+  dict for {leaf members} $groups {
+    set branch [leaf_branch $leaf]
+    foreach member $members {
+      dict incr branch_sum $branch [lindex $member 0]
+      dict incr branch_count $branch
+    }
+  }
   set keyed {}
   dict for {leaf members} $groups {
     set sum 0
     foreach member $members {
       incr sum [lindex $member 0]
     }
-    lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    set branch [leaf_branch $leaf]
+    set branch_mean [expr {double([dict get $branch_sum $branch]) / [dict get $branch_count $branch]}]
+    lappend keyed [list [expr {$branch_mean * 1e6 + double($sum) / [llength $members]}] $members]
   }
   # Walk each group from the flop nearest the last one linked
   set order {}
