@@ -195,17 +195,29 @@ eco-stop-worse-slack: eco-plant-hold
 	grep -E "eco: worst setup fell from" $(ECO_CHECK_DIR)/worse_slack.log
 	test ! -e $(ECO_CHECK_DIR)/worse_slack/6_final.odb
 
+# The stop must come from the endpoint count alone, with no worst slack or
+# TNS figure worse than before repair.
+eco-stop-new-failing: eco-plant-setup
+	$(call eco_copy,setup_plant,new_failing)
+	! ECO_TEST_FAULT=new_failing $(call eco_stage,new_failing)
+	grep -E "^eco: failing setup endpoints rose from [0-9]+ to [0-9]+ \(func SS\)$$" $(ECO_CHECK_DIR)/new_failing.log
+	! grep -E "^eco: (worst|total negative) " $(ECO_CHECK_DIR)/new_failing.log
+	test ! -e $(ECO_CHECK_DIR)/new_failing/6_final.odb
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(STAMPS)/gds.md5 | $(LOGS)
 	timeout 1800 $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/11_gds.log
 
 # Hand-off views
 # GDS, LEF, netlist, SDC, SPEF and timing reports at SS, TT and FF, and the
-# Liberty model of the mode func at SS and FF, one corner and mode a session,
-# into $(BUILD_DIR)/views. The func session of a corner writes its SPEF, which
-# the later sessions read. The model session writes the nominal model and the
-# ports session sets its setup and hold values from flat timing.
+# early and late Liberty models of the mode func at SS and FF, one corner and
+# mode a session, into $(BUILD_DIR)/views. The func session of a corner writes
+# its SPEF, which the later sessions read. The model session writes the
+# nominal model, and the ports session times the ports flat and writes both
+# models from it. Old models are removed first, so that the folder holds only
+# the four that this run wrote.
 VIEWS := $(BUILD_DIR)/views
-HANDOFF_VIEWS := scutum_attn.lef scutum_attn_SS.lib scutum_attn_FF.lib
+MODEL_VIEWS := $(foreach corner,SS FF,$(foreach side,early late,scutum_attn_$(corner)_$(side).lib))
+HANDOFF_VIEWS := scutum_attn.lef $(MODEL_VIEWS)
 $(eval $(call content_stamp,views,flow/views.tcl flow/setup.tcl scripts/port_paths.tcl scripts/liberty_model.py constraints/func.sdc constraints/shift.sdc,))
 views: $(VIEWS)/views.done
 $(VIEWS)/views.done: $(BUILD_DIR)/6_final.gds $(STAMPS)/views.md5 | $(LOGS)
@@ -214,6 +226,7 @@ $(VIEWS)/views.done: $(BUILD_DIR)/6_final.gds $(STAMPS)/views.md5 | $(LOGS)
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$${mode}_$$corner.log; \
 	  done; \
 	done
+	rm -f $(VIEWS)/*.lib
 	for corner in SS FF; do \
 	  for mode in model ports; do \
 	    MODE=$$mode CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/12_views_$${mode}_$$corner.log; \
@@ -224,19 +237,26 @@ $(VIEWS)/views.done: $(BUILD_DIR)/6_final.gds $(STAMPS)/views.md5 | $(LOGS)
 	touch $@
 
 # Copy the built LEF and Liberty views into handoff/, which keeps them
-# under version control; they must be newer than the routed database.
+# under version control; they must be newer than the routed database. A
+# Liberty file in handoff/ that is no longer built is removed.
 .PHONY: handoff check-liberty check-lef
 handoff:
 	for view in $(HANDOFF_VIEWS); do \
 	  test $(VIEWS)/$$view -nt $(BUILD_DIR)/6_final.odb || { echo "handoff: $(VIEWS)/$$view is missing or older than the database"; exit 1; }; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
 	  cp $(VIEWS)/$$view handoff/$$view; \
+	done
+	for old in $(filter-out $(addprefix handoff/,$(MODEL_VIEWS)),$(wildcard handoff/*.lib)); do \
+	  rm -v $$old; \
 	done
 	git status --short handoff
 
-# Liberty model against flat timing
-# Each corner is timed flat in a session of its own from the views' SPEF.
-# The check must then fail on a copy of the SS model with one setup value
-# moved by 40 ps.
+# Liberty models against flat timing
+# Each corner is timed flat in a session of its own from the views' SPEF, and
+# both of its models are compared with it. The check must then fail on a copy
+# of the late SS model with one setup value moved by 40 ps, and on a copy of
+# the early SS model with the earliest out_valid rise moved 30 ps later.
 LIBERTY_DIR := $(BUILD_DIR)/checks/liberty
 FLAT := QT_QPA_PLATFORM=offscreen timeout 1800 openroad -exit -no_init -threads $(NUM_CORES)
 check-liberty: | $(LOGS)
@@ -245,15 +265,22 @@ check-liberty: | $(LOGS)
 	for corner in SS FF; do \
 	  CORNERS=$$corner OUT_DIR=$(LIBERTY_DIR) $(FLAT) scripts/check_liberty.tcl > $(LOGS)/check_liberty_flat_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/check_liberty_flat_$$corner.log; echo "FAIL flat timing at $$corner did not run"; status=1; continue; }; \
-	  python3 scripts/liberty_model.py check $(VIEWS)/scutum_attn_$$corner.lib $(LIBERTY_DIR)/ports_$$corner.json \
-	    > $(LIBERTY_DIR)/check_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|check_liberty|  )" $(LIBERTY_DIR)/check_$$corner.log || true; \
+	  for side in late early; do \
+	    python3 scripts/liberty_model.py check $(VIEWS)/scutum_attn_$${corner}_$$side.lib $(LIBERTY_DIR)/ports_$$corner.json \
+	      --model $$side > $(LIBERTY_DIR)/check_$${corner}_$$side.log 2>&1 || status=1; \
+	    grep -E "^(FAIL|check_liberty|  )" $(LIBERTY_DIR)/check_$${corner}_$$side.log || true; \
+	  done; \
 	done; \
 	test $$status -eq 0
-	python3 tests/cases/bad_liberty.py $(VIEWS)/scutum_attn_SS.lib $(LIBERTY_DIR)/altered_SS.lib kv_valid setup_rising rise 40
-	! python3 scripts/liberty_model.py check $(LIBERTY_DIR)/altered_SS.lib $(LIBERTY_DIR)/ports_SS.json > $(LIBERTY_DIR)/altered_SS.log 2>&1
-	grep "^FAIL kv_valid setup core_clk" $(LIBERTY_DIR)/altered_SS.log
-	@echo "check-liberty: the models agree with flat timing at SS and FF, and the altered copy failed"
+	python3 tests/cases/bad_liberty.py $(VIEWS)/scutum_attn_SS_late.lib $(LIBERTY_DIR)/altered_SS_late.lib kv_valid setup_rising rise 40
+	! python3 scripts/liberty_model.py check $(LIBERTY_DIR)/altered_SS_late.lib $(LIBERTY_DIR)/ports_SS.json --model late \
+	  > $(LIBERTY_DIR)/altered_SS_late.log 2>&1
+	grep "^FAIL kv_valid setup core_clk" $(LIBERTY_DIR)/altered_SS_late.log
+	python3 tests/cases/bad_liberty.py $(VIEWS)/scutum_attn_SS_early.lib $(LIBERTY_DIR)/altered_SS_early.lib out_valid rising_edge rise 30
+	! python3 scripts/liberty_model.py check $(LIBERTY_DIR)/altered_SS_early.lib $(LIBERTY_DIR)/ports_SS.json --model early \
+	  > $(LIBERTY_DIR)/altered_SS_early.log 2>&1
+	grep "^FAIL out_valid clock-to-output core_clk" $(LIBERTY_DIR)/altered_SS_early.log
+	@echo "check-liberty: the early and late models agree with flat timing at SS and FF, and both altered copies failed"
 
 # Abstract against the pin plan and the top's supply straps
 # The check must then fail on a copy of the LEF with out_valid moved to the

@@ -249,8 +249,9 @@ two clocks enters through a ``BUFx2_ASAP7_75t_L`` port buffer.
 
 Where two engines are connected directly on the ring, their budgets overlap,
 because each engine may use up to 6 ns of the 10 ns cycle inside. Time that
-connection with the Liberty models of both engines, which give the ring
-outputs' clock-to-output delays and the ring inputs' setup values at SS and
+connection with the early and late Liberty models of both engines (section
+Hand-off views), which give the ring outputs' earliest and latest
+clock-to-output delays and the ring inputs' setup and hold values at SS and
 FF.
 
 Path of out_ready
@@ -496,9 +497,10 @@ Hand-off views
 ``make views`` (script ``flow/views.tcl``) writes every view of the routed
 block into ``build/flow/views``, and ``make signoff`` builds them too. Each
 corner and mode is written in an OpenROAD session of its own, so a fast view
-carries fast delays only. The committed copies of the LEF and of the two
+carries fast delays only. The committed copies of the LEF and of the four
 Liberty models are in ``handoff/`` (``scutum_attn.lef``,
-``scutum_attn_SS.lib``, ``scutum_attn_FF.lib``).
+``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``,
+``scutum_attn_FF_early.lib``, ``scutum_attn_FF_late.lib``).
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +520,13 @@ Liberty models are in ``handoff/`` (``scutum_attn.lef``,
      - ``make views``, ``flow/views.tcl``
      - any
      - any
-   * - Liberty
-     - ``scutum_attn_SS.lib``
+   * - Liberty, early and late
+     - ``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``
      - ``make views``, ``flow/views.tcl``
      - SS
      - ``func``
-   * - Liberty
-     - ``scutum_attn_FF.lib``
+   * - Liberty, early and late
+     - ``scutum_attn_FF_early.lib``, ``scutum_attn_FF_late.lib``
      - ``make views``, ``flow/views.tcl``
      - FF
      - ``func``
@@ -559,33 +561,103 @@ obstructions on M1 to M7 over the whole outline, pins and straps included.
 ASAP7 has one set of extraction rules, so the SPEF files of the corners are
 the same apart from their header.
 
-The Liberty models are written from a copy of the ``func`` constraints
-without ``set_driving_cell``, because the model would otherwise count the
-input driving cell into every arc, the clock's included, and you would see
-hold margins that flat timing does not have. Views before signoff-7 still
-carried that driver (35.4 ps on ``core_clk`` at SS). The model writer leaves
-the timing derate out, so its setup and hold values are replaced by the flat
-figures of the block with its 5% OCV, which you can't add to a timing check.
-The clock-to-output delays stay nominal: apply your own 5% derate to them,
-and not to the block's checks. Each arc counts from the block's clock pin and
-so includes the insertion delay. Time the top with propagated clocks, since
-with ideal clocks OpenSTA subtracts the model's clock tree delay.
+Each corner has a late and an early Liberty model of the mode ``func``, both
+with the cell ``scutum_attn`` and the same pins and arcs. Read the late model
+with ``read_liberty -max`` and the early model with ``read_liberty -min``
+(with ``-corner`` when you define several corners):
 
-The model has one clock-to-output arc per edge, the latest path. The earliest
-flat arrival at an output lies up to 31.2 ps (SS) and 15.3 ps (FF) before it
-with the early derate, so a hold check at your side on the block's outputs is
-optimistic by that much. ``make check-liberty`` compares every setup, hold
-and clock-to-output arc of both models with flat timing of the extracted
-block within 2 ps plus 0.5%. The setup and hold values are written from the
-same flat figures, so for them the check shows that the written file matches;
-the clock-to-output arcs are the writer's own and are compared independently.
-``make check-lef`` holds the LEF to the pin plan above and to the feed points
-of section Power grid and IR drop.
+.. code-block:: tcl
+
+   read_liberty -max handoff/scutum_attn_SS_late.lib
+   read_liberty -min handoff/scutum_attn_SS_early.lib
+
+OpenSTA then takes the setup values, the latest clock-to-output delays and
+the pin loads of the late model for setup, and the hold values, the earliest
+clock-to-output delays and the pin loads of the early model for hold. The
+two models differ only in those delays, the output transitions and the pin
+loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - late model (``scutum_attn_CORNER_late.lib``)
+     - early model (``scutum_attn_CORNER_early.lib``)
+   * - library
+     - ``scutum_attn_SS_late``, ``scutum_attn_FF_late``
+     - ``scutum_attn_SS_early``, ``scutum_attn_FF_early``
+   * - setup value of an input
+     - flat figure with the block's derate
+     - the same as the late model
+   * - hold value of an input
+     - flat figure with the block's derate
+     - the same as the late model
+   * - clock-to-output delay
+     - latest path, nominal
+     - earliest path, nominal
+   * - output transition
+     - the model writer's, from the driver with its load lumped
+     - slew at the port on the earliest path
+   * - pin capacitance
+     - load of the port's net in max timing
+     - load of the port's net in min timing, the smaller of both edges
+   * - clock tree arcs
+     - the model writer's
+     - the same as the late model
+
+The flat figures are those of the extracted block with its 5% OCV. For each
+input and edge, the setup value is the data delay from the port with the late
+derate plus the register's setup time, less the capture clock arrival with
+the early derate, and the hold value is the capture clock arrival with the
+late derate plus the register's hold time, less the data delay with the early
+derate. Each is the worst over the registers of the port. Neither includes
+the clock uncertainty, which you set at the top, and a derate at the top does
+not apply to them. The clock-to-output delays count from the block's clock
+pin, include the insertion delay and are nominal, so your own 5% derate (0.95
+early, 1.05 late) takes them to the block's flat earliest and latest
+arrivals. An early table is indexed by the pin's capacitance plus an external
+load of 0, 1, 2, 4, 8, 16 and 32 fF, which is the net load that OpenSTA looks
+up. Time the top with propagated clocks, since with ideal clocks OpenSTA
+subtracts the model's clock tree delay.
+
+Both models are written from a copy of the ``func`` constraints without
+``set_driving_cell``, because the model would otherwise count the input
+driving cell into every arc, the clock's included, and you would see hold
+margins that flat timing does not have. Views before signoff-7 still carried
+that driver (35.4 ps on ``core_clk`` at SS). The model writer leaves the
+timing derate out and writes the latest clock-to-output path only, so the
+setup and hold values are replaced by the flat figures and the early tables
+are timed without derate on the earliest paths. The pin loads differ between
+the models because the kit's cells give a capacitance range on their pins.
+
+Do not time hold on the late model alone. Release 1.0 had one model for
+each corner, equal to the late model, and its latest clock-to-output delay
+with the early derate lay up to 31.2 ps (SS) and 15.3 ps (FF) after the
+earliest flat arrival at an output, so a hold check on the block's outputs
+was optimistic by that much.
+
+``make check-liberty`` times the extracted block flat at SS and FF, one corner
+a session, and compares both models of the corner with it: setup and hold
+values, clock-to-output delays at 5 fF with the late derate for the late model
+and the early derate for the early one, each within 2 ps plus 0.5%, and pin
+capacitances within 0.02 fF plus 1%. The setup and hold values and the early
+model's tables and pin loads are written from flat timing of the same block,
+so for them the check shows that the written files match a second session.
+The late clock-to-output delays and pin loads are the model writer's own and
+are compared independently. Transitions are not compared. ``make check-lef``
+holds the LEF to the pin plan above and to the feed points of section Power
+grid and IR drop.
 
 There is no Liberty model of the mode ``shift``. Time shift from the netlist,
-the SPEF and the shift SDC. In the mode ``shift`` OpenSTA passes no clock edge
-through a clock gate whose test enable is held at 1, so the shift reports
-leave the gated registers out. The sign-off run times them.
+the SPEF and the shift SDC. Note that with the kit's views OpenSTA passes
+only the falling edge through a clock gate whose test enable is held at 1.
+The ``ICGx*`` cells have a fall-only ``CLK`` to ``GCLK`` arc under
+``(ENA) + (!ENA * SE)``, and while that condition is true the default arc,
+which carries the rising edge, is disabled. Read the cells without that
+condition, or every gated register is left untimed in ``shift``. The sign-off
+run times them, and its ``shift`` hold figures equal the ``func`` ones. The
+``shift`` timing reports of ``make views`` read the cells without it, and
+their session stops if a register clock pin has no clock.
 
 What the top must do
 --------------------
@@ -595,6 +667,8 @@ What the top must do
 * Connect each port on its own edge at the positions above.
 * Balance ``core_clk`` and ``ring_clk`` into the block by the insertion
   delays of section Clocks, at every corner.
+* Read each corner's late Liberty model with ``read_liberty -max`` and its
+  early model with ``read_liberty -min``.
 * Keep every port within its budget in both modes, counted from the mean
   clock arrival at the block's registers, with at least a
   ``BUFx2_ASAP7_75t_L`` driving each input and at most 5 fF on each output.

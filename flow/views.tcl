@@ -2,6 +2,12 @@
 # With several corners loaded, the fast view would get the slow corner's
 # clock-to-output and hide hold misses at the top, so make calls this once
 # for each corner and mode.
+
+# Read the clock gates without their fall arc's condition in shift
+# Otherwise scan_en at 1 leaves every gated register unclocked there.
+if {$::env(MODE) eq "shift"} {
+  source [file dirname [info script]]/../scripts/clock_gate_views.tcl
+}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scripts/port_paths.tcl
 
@@ -17,15 +23,17 @@ set spef $views/scutum_attn_$corner.spef
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# Timing model of the mode func, in two sessions
+# Timing models of the mode func, in two sessions
 # Both read the corner's SPEF that the func session wrote. write_timing_model
-# leaves set_timing_derate out, so every arc is nominal. The setup and hold
-# values are then replaced by the flat figures with the block's derate,
-# which the top can't add to a timing check, while the clock-to-output delays
-# stay nominal and take the top's own derate. The flat figures come from a
-# session of their own, because an earlier report_checks -from changes the
-# model's clock-to-output arcs, and the model's writer leaves the port nets
-# without wires for later reports.
+# leaves set_timing_derate out, so every arc is nominal, and it writes the
+# latest clock-to-output path only. The late model keeps its tables, and the
+# early model gets the earliest paths, timed nominal at several loads. In
+# both, the setup and hold values are replaced by the flat figures with the
+# block's derate, which the top can't add to a timing check, while the
+# clock-to-output delays stay nominal and take the top's own derate. The flat
+# figures come from a session of their own, because an earlier report_checks
+# -from changes the model's clock-to-output arcs, and the model's writer
+# leaves the port nets without wires for later reports.
 if {$mode eq "model"} {
   read_model_constraints $work/func_model.sdc
   read_spef $spef
@@ -37,9 +45,15 @@ if {$mode eq "ports"} {
   read_model_constraints $work/func_model.sdc
   read_spef $spef
   write_port_paths $work/ports_$corner.json 5.0
+
+  # Time the earliest outputs without derate
+  unset_timing_derate
+  write_output_arrivals $work/outputs_$corner.json {0 1 2 4 8 16 32} $spef
+
   exec python3 scripts/liberty_model.py fold $work/scutum_attn_${corner}_nominal.lib \
-    $work/ports_$corner.json $views/scutum_attn_$corner.lib --corner $corner >@ stdout
-  puts "views: timing model at $corner written to $views"
+    $work/ports_$corner.json $work/outputs_$corner.json \
+    $views/scutum_attn_${corner}_late.lib $views/scutum_attn_${corner}_early.lib --corner $corner >@ stdout
+  puts "views: early and late timing models at $corner written to $views"
   exit
 }
 
@@ -54,6 +68,9 @@ if {$mode eq "func"} {
   write_spef $spef
 }
 read_spef $spef
+if {$mode eq "shift"} {
+  stop_on_unclocked_registers "shift at $corner"
+}
 
 # Write the timing reports
 report_timing_summary $views/scutum_attn_${mode}_setup_$corner.txt

@@ -9,6 +9,8 @@ import sys
 # Tolerance of a model figure against flat timing
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.005
+CAPACITANCE_FF = 0.02
+CAPACITANCE_SHARE = 0.01
 
 CONSTRAINT_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
 KNOWN_TYPES = set(CONSTRAINT_TYPES) | {"rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
@@ -74,11 +76,8 @@ def parse_liberty(path):
 
 
 def model_arcs(root):
-    """Pins of the cell with their arcs: {pin: (direction, [arc])}."""
-    libraries = [group for group in root.children if group.kind == "library"]
-    if len(libraries) != 1:
-        raise ValueError("expected one library group, found %d" % len(libraries))
-    cells = [group for group in libraries[0].children if group.kind == "cell"]
+    """Pins of the cell: {pin: {direction, arcs, capacitance, capacitance_line}}."""
+    cells = [group for group in library_group(root).children if group.kind == "cell"]
     if len(cells) != 1:
         raise ValueError("expected one cell, found %d" % len(cells))
     pins = {}
@@ -91,7 +90,7 @@ def model_arcs(root):
             pin_groups.extend(child for child in group.children if child.kind == "pin")
     for pin in pin_groups:
         direction = unquote(pin.attributes.get("direction", ("none", 0))[0])
-        capacitance = float(pin.attributes.get("capacitance", ("0", 0))[0])
+        capacitance, capacitance_line = pin.attributes.get("capacitance", ("0", None))
         arcs = []
         for timing in pin.children:
             if timing.kind != "timing":
@@ -113,29 +112,49 @@ def model_arcs(root):
                     "values": numbers(values),
                     "index": numbers(index[0]) if index else None,
                     "line": line,
+                    "index_line": index[1] if index else None,
                 }
             arcs.append({"type": timing_type, "related": related, "tables": tables})
-        pins[pin.name] = (direction, arcs, capacitance)
+        pins[pin.name] = {"direction": direction, "arcs": arcs, "capacitance": float(capacitance),
+                          "capacitance_line": capacitance_line}
     return pins, problems
 
 
-def read_paths(path):
-    """Flat worst paths by port: {port: {(direction, edge, delay): [check]}}, clocks, load."""
-    ports = {}
-    clocks = set()
-    load = None
+def library_group(root):
+    libraries = [group for group in root.children if group.kind == "library"]
+    if len(libraries) != 1:
+        raise ValueError("expected one library group, found %d" % len(libraries))
+    return libraries[0]
+
+
+def decode_checks(lines):
+    # Drop the warning that two clocks have no common period
+    text = "".join(line for line in lines if not line.startswith("[WARNING STA-1010]")).strip()
+    if text and text != "No paths found.":
+        return json.loads(text)["checks"]
+    return []
+
+
+def read_sections(path):
+    """Reports of a port path file: [(load, clock ports, {(port, direction, edge, delay): [check]})]."""
+    sections = []
     key = None
-    chunks = {}
+    chunks = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("### "):
                 words = line.split()
-                if words[1] == "load":
-                    load = float(words[2])
-                elif words[1] == "clock":
-                    clocks.add(words[2])
+                if words[1] == "load" and len(words) == 3:
+                    chunks = {}
+                    sections.append((float(words[2]), set(), chunks))
+                    key = None
+                elif chunks is None:
+                    raise ValueError("report before the first load in %s: %s" % (path, line.strip()))
+                elif words[1] == "clock" and len(words) == 3:
+                    sections[-1][1].add(words[2])
+                    key = None
                 elif words[1] == "port" and len(words) == 6:
-                    key = (words[2], words[3], words[4], words[5])
+                    key = tuple(words[2:])
                     chunks[key] = []
                 else:
                     raise ValueError("unparsed line in %s: %s" % (path, line.strip()))
@@ -143,20 +162,41 @@ def read_paths(path):
                 chunks[key].append(line)
             elif line.strip():
                 raise ValueError("unparsed line in %s: %s" % (path, line.strip()))
-    for (port, direction, edge, delay), text in chunks.items():
-        # Drop the warning that two clocks have no common period
-        text = "".join(line for line in text if not line.startswith("[WARNING STA-1010]")).strip()
-        checks = []
-        if text and text != "No paths found.":
-            checks = json.loads(text)["checks"]
-        ports.setdefault(port, {})[(direction, edge, delay)] = checks
-    if load is None:
+    if not sections:
         raise ValueError("no output load in %s" % path)
+    return [(load, clocks, {key: decode_checks(lines) for key, lines in chunks.items()})
+            for load, clocks, chunks in sections]
+
+
+def read_paths(path):
+    """Flat worst paths by port: {port: {(direction, edge, delay): [check]}}, clocks, load."""
+    sections = read_sections(path)
+    if len(sections) != 1:
+        raise ValueError("expected one load in %s, found %d" % (path, len(sections)))
+    load, clocks, reports = sections[0]
+    ports = {}
+    for (port, direction, edge, delay), checks in reports.items():
+        ports.setdefault(port, {})[(direction, edge, delay)] = checks
     return ports, clocks, load
+
+
+def read_output_arrivals(path):
+    """Earliest output paths at several loads: {port: {edge: [(load, check)]}}."""
+    outputs = {}
+    for load, _, reports in read_sections(path):
+        for (port, direction, edge, delay), checks in reports.items():
+            if direction != "output" or delay != "min":
+                raise ValueError("%s: %s %s %s report in %s" % (port, direction, edge, delay, path))
+            outputs.setdefault(port, {}).setdefault(edge, []).extend((load, check) for check in checks)
+    return outputs
 
 
 def picoseconds(seconds):
     return seconds * 1e12
+
+
+def femtofarads(farads):
+    return farads * 1e15
 
 
 def input_figures(checks, delay):
@@ -180,7 +220,7 @@ def input_figures(checks, delay):
 
 
 def output_figures(checks, delay):
-    """Latest (max) or earliest (min) arrival at the port by launch clock."""
+    """Latest (max) or earliest (min) arrival at the port by launch clock, with its check."""
     figures = {}
     for check in checks:
         if check.get("source_clock_edge") != "rise":
@@ -191,8 +231,40 @@ def output_figures(checks, delay):
             later = figure > figures[clock][0]
             if later != (delay == "max"):
                 continue
-        figures[clock] = (figure, check["startpoint"])
+        figures[clock] = (figure, check["startpoint"], check)
     return figures
+
+
+def driver_load(check):
+    """Load on the net that drives an output port, in fF."""
+    for point in reversed(check["source_path"][:-1]):
+        if "capacitance" in point:
+            return femtofarads(point["capacitance"])
+    raise ValueError("%s: no driver capacitance on the path" % check["source_path"][-1]["pin"])
+
+
+def port_loads(flat, load, delay):
+    """Load of every port's own net as flat timing sees it: the smallest of both edges for min, the largest for max."""
+    pick = min if delay == "min" else max
+    found = {}
+
+    def add(port, value):
+        found[port] = pick(found[port], value) if port in found else value
+
+    for port, paths in flat.items():
+        for (direction, edge, path_delay), checks in paths.items():
+            if path_delay != delay:
+                continue
+            for check in checks:
+                if direction == "input":
+                    add(port, femtofarads(check["source_path"][0]["capacitance"]))
+                    continue
+                add(port, driver_load(check) - load)
+                # Take the clock port from the launch clock path, which is timed with the same delay
+                clock_port = check["source_clock_path"][0]
+                if clock_port.get("cell") == "scutum_attn":
+                    add(clock_port["pin"], femtofarads(clock_port["capacitance"]))
+    return found
 
 
 def interpolate(table, load):
@@ -235,13 +307,61 @@ def shift_table(lines, table, offset):
     lines[line] = re.sub(r'values\("[^"]*"\)', 'values("%s")' % values, lines[line])
 
 
-def fold(arguments):
-    """Set the setup and hold values to flat timing and add the header.
+def replace_table(lines, table, index, values):
+    """Write a new index and new values into a table with an index."""
+    if table["index_line"] is None:
+        raise ValueError("table on line %d has no index" % (table["line"] + 1))
+    text = ",  ".join("%.5f" % value for value in index)
+    lines[table["index_line"]] = re.sub(r'index_1\("[^"]*"\)', 'index_1("%s")' % text, lines[table["index_line"]])
+    text = ",".join("%.5f" % value for value in values)
+    lines[table["line"]] = re.sub(r'values\("[^"]*"\)', 'values("%s")' % text, lines[table["line"]])
 
-    write_timing_model leaves out set_timing_derate, so every arc is nominal.
-    A timing check of the model takes no derate at the top, so setup and hold
-    take the flat figures with the block's derate. The clock-to-output tables
-    stay nominal and take the top's own derate.
+
+def replace_capacitance(lines, pin, value):
+    line = pin["capacitance_line"]
+    if line is None:
+        raise ValueError("pin without a capacitance")
+    lines[line] = re.sub(r'capacitance\s*:\s*[-0-9.eE+]+', "capacitance : %.4f" % value, lines[line])
+
+
+def rename_library(lines, root, name):
+    library = library_group(root)
+    lines[library.line] = re.sub(r'\([^()]*\)', "(%s)" % name, lines[library.line], count=1)
+
+
+def early_tables(pin, clock, edge, arrivals):
+    """Index, delays and transitions of the earliest path to an output edge, one point a load."""
+    points = []
+    for load, check in arrivals.get(edge, []):
+        if check["source_clock"] != clock:
+            continue
+        figures = output_figures([check], "min")
+        arrival = figures[clock][0]
+        slew = picoseconds(check["source_path"][-1]["slew"])
+        points.append((load, arrival, slew, driver_load(check) - load))
+    loads = sorted(set(point[0] for point in points))
+    if len(loads) < 2 or len(loads) != len(points):
+        raise ValueError("%s %s from %s: %d earliest paths at %d loads" % (pin, edge, clock, len(points), len(loads)))
+    points.sort()
+    # The port's own load must not change with the external one, or set_load did not take.
+    # The reports give 4 digits, so the own load may differ by 0.01 fF.
+    internal = [point[3] for point in points]
+    if max(internal) - min(internal) > 0.05:
+        raise ValueError("%s %s: own load %.3f to %.3f fF over the loads, so a load was not timed"
+                         % (pin, edge, min(internal), max(internal)))
+    return points, min(internal)
+
+
+def fold(arguments):
+    """Write the late and the early model from the writer's nominal model and flat timing.
+
+    write_timing_model leaves out set_timing_derate, so every arc is nominal,
+    and it writes the latest clock-to-output path only. A timing check of the
+    model takes no derate at the top, so setup and hold take the flat figures
+    with the block's derate, in both models. The late model keeps the writer's
+    clock-to-output tables. The early model gets the earliest paths, timed
+    without derate at each load, and the ports' minimum loads, so that the
+    top's own derates apply to both.
     """
     root, lines, unparsed = parse_liberty(arguments.raw)
     if unparsed:
@@ -252,9 +372,12 @@ def fold(arguments):
     if problems:
         sys.exit("liberty_model: " + "; ".join(problems[:10]))
     flat, clocks, load = read_paths(arguments.paths)
+    arrivals = read_output_arrivals(arguments.outputs)
+
+    # Set setup and hold from flat timing
     constraints = 0
-    for pin, (direction, arcs, _) in pins.items():
-        for arc in arcs:
+    for pin, data in pins.items():
+        for arc in data["arcs"]:
             kind = CONSTRAINT_TYPES.get(arc["type"])
             if kind is not None:
                 delay = "max" if kind == "setup" else "min"
@@ -265,21 +388,75 @@ def fold(arguments):
                         sys.exit("liberty_model: no flat %s figure for %s %s from %s" % (kind, pin, edge, arc["related"]))
                     shift_table(lines, table, figures[arc["related"]][0] - table["values"][0])
                     constraints += 1
-    header = [
-        "/* Generated by make views (flow/views.tcl): timing model of scutum_attn, mode func, corner %s */" % arguments.corner,
-        "/* Setup and hold values include the block's OCV derate; clock-to-output delays are nominal, for the top's own derate */",
-    ]
-    with open(arguments.out, "w") as handle:
-        handle.write("\n".join(header + lines))
-    print("liberty_model: %d setup and hold values set from flat timing, written to %s" % (constraints, arguments.out))
+
+    late = list(lines)
+    rename_library(late, root, "scutum_attn_%s_late" % arguments.corner)
+    early = list(lines)
+    rename_library(early, root, "scutum_attn_%s_early" % arguments.corner)
+
+    # Write the earliest clock-to-output tables
+    # Each table counts from the pin's own early load, which the top adds to
+    # its net, so a point of the index is that load plus one external load.
+    tables = 0
+    own_loads = {}
+    for pin, data in pins.items():
+        for arc in data["arcs"]:
+            if arc["type"] != "rising_edge":
+                continue
+            series = {}
+            for edge in ("rise", "fall"):
+                series[edge] = early_tables(pin, arc["related"], edge, arrivals.get(pin, {}))
+            own = min(series[edge][1] for edge in series)
+            own_loads[pin] = min(own, own_loads.get(pin, own))
+            for edge, (points, _) in series.items():
+                index = [own + point[0] for point in points]
+                for name, column in (("cell_" + edge, 1), (edge + "_transition", 2)):
+                    table = arc["tables"].get(name)
+                    if table is None:
+                        sys.exit("liberty_model: %s has no %s table from %s" % (pin, name, arc["related"]))
+                    replace_table(early, table, index, [point[column] for point in points])
+                    tables += 1
+
+    # Set the early pin capacitances
+    flat_loads = port_loads(flat, load, "min")
+    capacitances = 0
+    for pin, data in pins.items():
+        if data["direction"] == "output":
+            value = own_loads.get(pin)
+        else:
+            value = flat_loads.get(pin)
+        if value is not None:
+            replace_capacitance(early, data, value)
+            capacitances += 1
+
+    for side, name, model_lines, text in (
+        ("late", arguments.late, late, "clock-to-output delays are the latest paths, nominal, for the top's late derate"),
+        ("early", arguments.early, early, "clock-to-output delays are the earliest paths, nominal, for the top's early "
+                                          "derate, and pin capacitances are the minimum loads"),
+    ):
+        header = [
+            "/* Generated by make views (flow/views.tcl): %s timing model of scutum_attn, mode func, corner %s */"
+            % (side, arguments.corner),
+            "/* Setup and hold values include the block's OCV derate; %s */" % text,
+        ]
+        with open(name, "w") as handle:
+            handle.write("\n".join(header + model_lines))
+    print("liberty_model: %d setup and hold values set from flat timing in both models, written to %s"
+          % (constraints, arguments.late))
+    print("liberty_model: %d earliest clock-to-output tables and %d pin capacitances, written to %s"
+          % (tables, capacitances, arguments.early))
 
 
 def within(model, flat):
     return abs(model - flat) <= TOLERANCE_PS + TOLERANCE_SHARE * abs(flat)
 
 
+def within_capacitance(model, flat):
+    return abs(model - flat) <= CAPACITANCE_FF + CAPACITANCE_SHARE * abs(flat)
+
+
 def check(arguments):
-    """Compare every arc of the model with flat timing and print one line per port and group."""
+    """Compare every arc and pin load of one model with flat timing and print one line per port and group."""
     failures = []
     notes = []
 
@@ -287,25 +464,46 @@ def check(arguments):
         failures.append(text)
         print("FAIL " + text)
 
-    root, _, unparsed = parse_liberty(arguments.model)
+    side = arguments.model
+    delay = "min" if side == "early" else "max"
+    root, _, unparsed = parse_liberty(arguments.model_file)
     for number, text in unparsed:
         fail("unparsed model line %d: %s" % (number, text.strip()))
     pins, problems = model_arcs(root)
     for problem in problems:
         fail(problem)
+    library = library_group(root).name
+    if not library.endswith("_" + side):
+        fail("library %s is not named as the %s model" % (library, side))
     flat, clocks, load = read_paths(arguments.paths)
     derates = sdc_derates(arguments.sdc)
-    print("check_liberty: %s against %s, %d ports, outputs at %.1f fF, derates %.2f early and %.2f late"
-          % (arguments.model, arguments.paths, len(flat) + len(clocks), load, derates["early"], derates["late"]))
-    print("check_liberty: tolerance %.1f ps + %.1f%% of the flat figure" % (TOLERANCE_PS, 100 * TOLERANCE_SHARE))
+    print("check_liberty: %s model %s against %s, %d ports, outputs at %.1f fF, derates %.2f early and %.2f late"
+          % (side, arguments.model_file, arguments.paths, len(flat) + len(clocks), load,
+             derates["early"], derates["late"]))
+    print("check_liberty: tolerance %.1f ps + %.1f%% of the flat figure, %.2f fF + %.0f%% on pin loads"
+          % (TOLERANCE_PS, 100 * TOLERANCE_SHARE, CAPACITANCE_FF, 100 * CAPACITANCE_SHARE))
 
     worst = {}
-    hold_gap = (0.0, "")
+
+    def record(group, difference, where):
+        if abs(difference) >= abs(worst.get(group, (0.0, ""))[0]):
+            worst[group] = (difference, where)
+
     for clock in sorted(clocks):
         if clock not in pins:
             fail("%s: clock port missing from the model" % clock)
     for pin in sorted(set(pins) - set(flat) - clocks - {"VDD", "VSS"}):
         fail("%s: pin in the model but not in the design" % pin)
+
+    # Compare the pin loads
+    flat_loads = port_loads(flat, load, delay)
+    for port in sorted(flat_loads):
+        if port not in pins:
+            continue
+        model_value = pins[port]["capacitance"]
+        record("pin load", model_value - flat_loads[port], port)
+        if not within_capacitance(model_value, flat_loads[port]):
+            fail("%s pin load: %.4f / %.4f fF" % (port, model_value, flat_loads[port]))
 
     for port in sorted(flat):
         paths = flat[port]
@@ -313,14 +511,15 @@ def check(arguments):
         if port not in pins:
             fail("%s: port missing from the model" % port)
             continue
-        model_direction, arcs, capacitance = pins[port]
+        model_direction, arcs, capacitance = pins[port]["direction"], pins[port]["arcs"], pins[port]["capacitance"]
         if model_direction != direction:
             fail("%s: %s in the model, %s in the design" % (port, model_direction, direction))
             continue
         seen = set()
         if direction == "input":
-            for kind, delay in (("setup", "max"), ("hold", "min")):
-                by_edge = {edge: input_figures(paths[(direction, edge, delay)], delay) for edge in ("rise", "fall")}
+            for kind, check_delay in (("setup", "max"), ("hold", "min")):
+                by_edge = {edge: input_figures(paths[(direction, edge, check_delay)], check_delay)
+                           for edge in ("rise", "fall")}
                 clock_names = set(by_edge["rise"]) | set(by_edge["fall"])
                 for arc in arcs:
                     if CONSTRAINT_TYPES.get(arc["type"]) == kind:
@@ -346,9 +545,8 @@ def check(arguments):
                         flat_value = by_edge[edge][clock][0]
                         difference = model_value - flat_value
                         parts.append("%s %.1f / %.1f" % (edge, model_value, flat_value))
-                        group = "%s %s" % (kind, "core" if clock == "core_clk" else clock)
-                        if abs(difference) >= abs(worst.get(group, (0.0, ""))[0]):
-                            worst[group] = (difference, "%s %s" % (port, edge))
+                        record("%s %s" % (kind, "core" if clock == "core_clk" else clock), difference,
+                               "%s %s" % (port, edge))
                         if not within(model_value, flat_value):
                             good = False
                             parts[-1] += " off by %.1f" % difference
@@ -358,9 +556,8 @@ def check(arguments):
                     else:
                         fail(line)
         else:
-            by_edge = {(edge, delay): output_figures(paths[(direction, edge, delay)], delay)
-                       for edge in ("rise", "fall") for delay in ("max", "min")}
-            clock_names = set(by_edge[("rise", "max")]) | set(by_edge[("fall", "max")])
+            by_edge = {edge: output_figures(paths[(direction, edge, delay)], delay) for edge in ("rise", "fall")}
+            clock_names = set(by_edge["rise"]) | set(by_edge["fall"])
             for arc in arcs:
                 if arc["type"] == "rising_edge":
                     clock_names.add(arc["related"])
@@ -374,26 +571,21 @@ def check(arguments):
                 good = True
                 for edge in ("rise", "fall"):
                     table = matches[0]["tables"].get("cell_" + edge)
-                    if clock not in by_edge[(edge, "max")] or table is None or table["index"] is None:
+                    if clock not in by_edge[edge] or table is None or table["index"] is None:
                         fail("%s clock-to-output %s %s: can't be timed" % (port, clock, edge))
                         good = False
                         continue
                     # OpenSTA adds the output pin's own capacitance to the load
                     nominal = interpolate(table, load + capacitance)
-                    model_value = nominal * derates["late"]
-                    flat_value = by_edge[(edge, "max")][clock][0]
+                    model_value = nominal * derates[side]
+                    flat_value = by_edge[edge][clock][0]
                     difference = model_value - flat_value
                     parts.append("%s %.1f / %.1f" % (edge, model_value, flat_value))
-                    group = "clock-to-output %s" % ("core" if clock == "core_clk" else clock)
-                    if abs(difference) >= abs(worst.get(group, (0.0, ""))[0]):
-                        worst[group] = (difference, "%s %s" % (port, edge))
+                    record("clock-to-output %s" % ("core" if clock == "core_clk" else clock), difference,
+                           "%s %s" % (port, edge))
                     if not within(model_value, flat_value):
                         good = False
                         parts[-1] += " off by %.1f" % difference
-                    if clock in by_edge[(edge, "min")]:
-                        gap = nominal * derates["early"] - by_edge[(edge, "min")][clock][0]
-                        if gap > hold_gap[0]:
-                            hold_gap = (gap, "%s %s" % (port, edge))
                 line = "%s clock-to-output %s: %s ps" % (port, clock, ", ".join(parts))
                 if good:
                     print("ok   " + line)
@@ -405,14 +597,13 @@ def check(arguments):
         if not arcs and not any(paths.values()):
             notes.append(port)
 
-    print("check_liberty: summary of %s" % arguments.model)
+    print("check_liberty: summary of the %s model %s" % (side, arguments.model_file))
     for group in sorted(worst):
         difference, where = worst[group]
-        print("  %-26s worst difference %+.2f ps (%s)" % (group, difference, where))
+        unit = "fF" if group == "pin load" else "ps"
+        print("  %-26s worst difference %+.2f %s (%s)" % (group, difference, unit, where))
     if notes:
         print("  no arc and no flat path: %s" % " ".join(notes))
-    print("  note: the model has one clock-to-output arc per edge, so the earliest flat arrival is up to "
-          "%.1f ps before the model's with the early derate (%s); not judged" % hold_gap)
     if failures:
         print("check_liberty: FAIL, %d misses" % len(failures))
         sys.exit(1)
@@ -425,11 +616,14 @@ def main():
     fold_parser = commands.add_parser("fold")
     fold_parser.add_argument("raw")
     fold_parser.add_argument("paths")
-    fold_parser.add_argument("out")
+    fold_parser.add_argument("outputs")
+    fold_parser.add_argument("late")
+    fold_parser.add_argument("early")
     fold_parser.add_argument("--corner", required=True)
     check_parser = commands.add_parser("check")
-    check_parser.add_argument("model")
+    check_parser.add_argument("model_file")
     check_parser.add_argument("paths")
+    check_parser.add_argument("--model", choices=("early", "late"), required=True)
     check_parser.add_argument("--sdc", default="constraints/func.sdc")
     arguments = parser.parse_args()
     try:
@@ -438,7 +632,7 @@ def main():
         else:
             check(arguments)
     except (OSError, ValueError, KeyError, IndexError) as error:
-        print("FAIL check_liberty can't run: %s" % error)
+        print("FAIL %s can't run: %s" % ("check_liberty" if arguments.command == "check" else "liberty_model", error))
         sys.exit(2)
 
 

@@ -74,3 +74,28 @@ proc write_port_paths {file load} {
   close $out
   puts "port_paths: paths of $count ports written to $file"
 }
+
+# Write the earliest path to each output edge at each load as JSON
+# OpenSTA times a load set after read_spef wrongly, so the SPEF is read again
+# after every set_load. Each report follows a line "### port NAME output EDGE
+# min" under a line "### load LOAD".
+proc write_output_arrivals {file loads spef} {
+  set outputs [lsort -dictionary [lmap output [all_outputs] {get_full_name $output}]]
+  set out [open $file w]
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $spef
+    puts $out "### load $load"
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        utl::redirectStringBegin
+        report_checks -${edge}_to [get_ports $port] -path_delay min -format json -digits 4
+        puts $out "### port $port output $edge min"
+        puts $out [utl::redirectStringEnd]
+      }
+    }
+    puts "port_paths: earliest output paths at $load fF written"
+  }
+  close $out
+  puts "port_paths: earliest paths of [llength $outputs] outputs at [llength $loads] loads written to $file"
+}

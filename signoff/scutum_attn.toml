@@ -119,10 +119,17 @@ needs = ["$flow/6_final.odb", "$flow/views/scutum_attn_SS.spef"]
 
 [[fault]]
 name = "altered_liberty_arc"
-build = "python3 tests/cases/bad_liberty.py $flow/views/scutum_attn_SS.lib $flow/views/scutum_attn_SS.lib kv_valid setup_rising rise 40"
-command = "python3 scripts/liberty_model.py check $flow/views/scutum_attn_SS.lib $flow/views/work/ports_SS.json"
+build = "python3 tests/cases/bad_liberty.py $flow/views/scutum_attn_SS_late.lib $flow/views/scutum_attn_SS_late.lib kv_valid setup_rising rise 40"
+command = "python3 scripts/liberty_model.py check $flow/views/scutum_attn_SS_late.lib $flow/views/work/ports_SS.json --model late"
 says = "FAIL kv_valid setup core_clk"
-needs = ["$flow/views/scutum_attn_SS.lib", "$flow/views/work/ports_SS.json"]
+needs = ["$flow/views/scutum_attn_SS_late.lib", "$flow/views/work/ports_SS.json"]
+
+[[fault]]
+name = "altered_early_liberty_arc"
+build = "python3 tests/cases/bad_liberty.py $flow/views/scutum_attn_SS_early.lib $flow/views/scutum_attn_SS_early.lib out_valid rising_edge rise 30"
+command = "python3 scripts/liberty_model.py check $flow/views/scutum_attn_SS_early.lib $flow/views/work/ports_SS.json --model early"
+says = "FAIL out_valid clock-to-output core_clk"
+needs = ["$flow/views/scutum_attn_SS_early.lib", "$flow/views/work/ports_SS.json"]
 
 [[fault]]
 name = "moved_lef_pin"
@@ -137,5 +144,9 @@ committed = "handoff/scutum_attn.lef"
 built = "$flow/views/scutum_attn.lef"
 
 [[rebuilt]]
-committed = "handoff/scutum_attn_*.lib"
-built = "$flow/views/scutum_attn_*.lib"
+committed = "handoff/scutum_attn_*_early.lib"
+built = "$flow/views/scutum_attn_*_early.lib"
+
+[[rebuilt]]
+committed = "handoff/scutum_attn_*_late.lib"
+built = "$flow/views/scutum_attn_*_late.lib"

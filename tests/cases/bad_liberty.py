@@ -26,17 +26,20 @@ def main():
         elif state == "table" and text.startswith((edge + "_constraint(", "cell_" + edge + "(")):
             state = "values"
         elif state == "values" and text.startswith("values("):
-            match = re.search(r'values\("([-0-9.]+)', line)
-            value = float(match.group(1)) + float(shift)
-            lines[number] = line[:match.start(1)] + "%.5f" % value + line[match.end(1):]
-            changed = (match.group(1), "%.5f" % value)
+            # Move every point of the table, so the change shows at any load
+            match = re.search(r'values\("([^"]*)"\)', line)
+            old_values = [float(value) for value in match.group(1).split(",")]
+            new_values = ",".join("%.5f" % (value + float(shift)) for value in old_values)
+            lines[number] = line[:match.start(1)] + new_values + line[match.end(1):]
+            changed = ("%.5f" % old_values[0], "%.5f" % (old_values[0] + float(shift)))
             break
     if changed is None:
         sys.exit("bad_liberty: no %s %s arc on %s in %s" % (timing_type, edge, pin, model))
 
     with open(copy, "w") as handle:
         handle.write("\n".join(lines))
-    print("bad_liberty: %s %s %s moved from %s to %s ps in %s" % (pin, timing_type, edge, changed[0], changed[1], copy))
+    print("bad_liberty: %s %s %s moved by %s ps (first point %s to %s) in %s"
+          % (pin, timing_type, edge, shift, changed[0], changed[1], copy))
 
 
 if __name__ == "__main__":
