@@ -132,7 +132,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb $(STAMPS)/eco.md5 | $(LOGS)
 
 # ECO stage on planted faults
 # Copies of the routed block get a setup miss and a hold miss, which the stage
-# must repair to a met slack, and three faults, each of which must stop the
+# must repair to a met slack, and four faults, each of which must stop the
 # stage with its own message before it writes 6_final. The routed block and
 # its SPEF are read where they stand, so no flow stage is built for them. Each
 # run takes 4 threads and up to 16 GB: make -j2 check-eco NUM_CORES=4.
@@ -144,7 +144,9 @@ eco_copy = rm -rf $(ECO_CHECK_DIR)/$(2) && mkdir -p $(ECO_CHECK_DIR)/$(2) && cp 
 
 .PHONY: check-eco eco-plant-setup eco-plant-hold
 .PHONY: eco-repair-setup eco-repair-hold eco-stop-marker eco-stop-move-locked eco-stop-worse-slack
-check-eco: eco-repair-hold eco-stop-move-locked eco-repair-setup eco-stop-marker eco-stop-worse-slack
+.PHONY: eco-stop-new-failing
+check-eco: eco-repair-hold eco-stop-move-locked eco-repair-setup eco-stop-marker eco-stop-worse-slack \
+  eco-stop-new-failing
 	@echo "check-eco: both planted misses were repaired, and every fault stopped the stage"
 
 eco-plant-setup:

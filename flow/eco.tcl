@@ -23,6 +23,14 @@ exec env ECO_EXTRACT=1 openroad -exit -no_init -threads $::env(NUM_CORES) [info 
 read_db $build/10_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+
+# Leave out the paths from scan_en
+# Hold is timed and repaired with scan_en released below, and both sign-off
+# modes hold it constant, so no path from it is timed there. The false path
+# is set before the first measurement, so that slack before and after repair
+# is measured the same way.
+set_false_path -from [get_ports scan_en]
+
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
@@ -43,18 +51,76 @@ proc save_picture {} {
     $build/6_final.png
 }
 
-# Report worst slack in the functional mode and with scan_en released
-proc report_slack {label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Measure one check at one corner
+# Returns the worst slack, the total negative slack and the number of failing
+# endpoints, in ps. An endpoint that fails in more than one path group counts
+# once, at its worst slack.
+proc endpoint_figures {corner min_max} {
+  set scene [sta::find_scene $corner]
+  if {$scene eq "NULL"} {
+    error "eco: no timing corner $corner"
+  }
+  set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+  if {abs($worst) > 1e20} {
+    error "eco: no timed $min_max path at $corner"
+  }
+  set slacks {}
+  foreach path [find_timing_paths -corner $corner -path_delay $min_max -slack_max 0 \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$slack < 0 && (![dict exists $slacks $pin] || $slack < [dict get $slacks $pin])} {
+      dict set slacks $pin $slack
+    }
+  }
+  if {$worst < 0 && [dict size $slacks] == 0} {
+    error [format "eco: worst %s slack at %s is %.1f ps, but no failing path was found" $min_max $corner $worst]
+  }
+  set total 0.0
+  foreach slack [dict values $slacks] {
+    set total [expr {$total + $slack}]
+  }
+  return [list $worst $total [dict size $slacks]]
+}
+
+# Measure setup and hold at every corner, and hold with scan_en released
+proc measure_timing {label} {
+  global timing_corners
+  set figures {}
+  foreach corner $timing_corners {
+    dict set figures [list func $corner setup] [endpoint_figures $corner max]
+    dict set figures [list func $corner hold] [endpoint_figures $corner min]
+  }
   unset_case_analysis [get_ports scan_en]
-  set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  foreach corner $timing_corners {
+    dict set figures [list "scan_en free" $corner hold] [endpoint_figures $corner min]
+  }
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps, worst hold with scan_en free %.1f ps" \
-    $label $setup $hold $shift_hold]
+    $label {*}[worst_slacks $figures]]
+  return $figures
+}
+
+# Take the worst setup, hold and scan_en free hold over the corners
+proc worst_slacks {figures} {
+  set setup inf
+  set hold inf
+  set shift_hold inf
+  dict for {key values} $figures {
+    lassign $key mode corner check
+    set worst [lindex $values 0]
+    if {$mode eq "scan_en free"} {
+      set shift_hold [expr {min($shift_hold, $worst)}]
+    } elseif {$check eq "setup"} {
+      set setup [expr {min($setup, $worst)}]
+    } else {
+      set hold [expr {min($hold, $worst)}]
+    }
+  }
   return [list $setup $hold $shift_hold]
 }
-set before_slack [report_slack "before repair"]
+set before_timing [measure_timing "before repair"]
+set before_slack [worst_slacks $before_timing]
 lassign $before_slack setup hold shift_hold
 
 # Count the pins over Liberty's slew and capacitance limits at either corner
@@ -73,7 +139,7 @@ set electrical [electrical_violations "before repair"]
 set test_fault ""
 if {[info exists ::env(ECO_TEST_FAULT)]} {
   set test_fault $::env(ECO_TEST_FAULT)
-  if {$test_fault ni {worse_slack move_locked marker}} {
+  if {$test_fault ni {worse_slack move_locked marker new_failing}} {
     error "eco: unknown test fault $test_fault"
   }
   puts "eco: test fault $test_fault"
@@ -128,12 +194,9 @@ if {$setup < 0} {
 }
 
 # Repair hold with scan_en released
-# The scan links between flops then get their hold buffers, and scan_en's own
-# paths are left out: both sign-off modes hold it constant, so no path from it
-# is timed there.
+# The scan links between flops then get their hold buffers.
 if {$hold < 0 || $shift_hold < 0} {
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 2
@@ -238,10 +301,41 @@ if {$test_fault eq "marker"} {
   set last_pass 0
 }
 file delete -force $reports/11_eco_drc.rpt
-detailed_route \
-  -output_drc $reports/11_eco_drc.rpt \
-  -droute_end_iter $last_pass \
-  -verbose 1
+
+# Route again where a pin lost its access point
+# On a routed block the router can stop with DRT-1231 on a pin of a net that
+# the repair did not touch, whose old wire now blocks the pin's access to a
+# new neighbour. That net's wire is taken off and the routing started again,
+# up to three times.
+set route_tries 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/11_eco_drc.rpt \
+      -droute_end_iter $last_pass \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr route_tries
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $route_tries > 3} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco: DRT-1231 on $pin_name, whose net has no wire to take off"
+  }
+  puts "eco: DRT-1231 on $pin_name, wire of [$net getName] taken off, routing again"
+  odb::dbWire_destroy [$net getWire]
+}
 if {![file exists $reports/11_eco_drc.rpt]} {
   error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
 }
@@ -277,17 +371,57 @@ write_spef $build/11_eco.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $build/11_eco.spef
 }
-set after_slack [report_slack "after repair"]
+
+# Test fault: fail one more setup endpoint with the worst slack kept
+if {$test_fault eq "new_failing"} {
+  source tests/cases/eco_new_failing.tcl
+}
+
+set after_timing [measure_timing "after repair"]
 set electrical_after [electrical_violations "after repair"]
 if {$electrical_after > $electrical} {
   error "eco: slew and capacitance violations rose from $electrical to $electrical_after"
 }
 
-# Keep the repair only if no slack got worse below zero
-foreach label {setup hold "hold with scan_en free"} before $before_slack after $after_slack {
-  if {$after < 0 && $after < $before} {
-    error [format "eco: worst %s fell from %.1f to %.1f ps" $label $before $after]
+# Stop on any timing figure that got worse
+# Each mode, corner and check is compared on its own. A figure is worse when
+# its worst slack is more than 0.5 ps below the slack before repair, met or
+# not, when its TNS is lower by more than 0.5 ps for each endpoint failing
+# after repair, or when more endpoints fail than before. Paths that repair did
+# not touch move by up to 0.4 ps between the two extractions (signoff-8, one
+# slew buffer), so a smaller tolerance would stop on extraction alone.
+set tolerance 0.5
+set worse {}
+puts "eco timing before and after repair (ps)"
+puts [format "%-13s %-6s %-5s %12s %11s %10s %9s %14s %13s  %s" mode corner check \
+  worst_before worst_after tns_before tns_after failing_before failing_after result]
+dict for {key before} $before_timing {
+  lassign $key mode corner check
+  lassign $before worst_before tns_before failing_before
+  lassign [dict get $after_timing $key] worst_after tns_after failing_after
+  set reasons {}
+  if {$worst_after < $worst_before - $tolerance} {
+    lappend reasons [format "eco: worst %s fell from %.1f to %.1f ps (%s %s)" \
+      $check $worst_before $worst_after $mode $corner]
   }
+  if {$tns_after < $tns_before - $tolerance * $failing_after} {
+    lappend reasons [format "eco: total negative %s slack fell from %.1f to %.1f ps (%s %s)" \
+      $check $tns_before $tns_after $mode $corner]
+  }
+  if {$failing_after > $failing_before} {
+    lappend reasons [format "eco: failing %s endpoints rose from %d to %d (%s %s)" \
+      $check $failing_before $failing_after $mode $corner]
+  }
+  puts [format "%-13s %-6s %-5s %12.1f %11.1f %10.1f %9.1f %14d %13d  %s" $mode $corner $check \
+    $worst_before $worst_after $tns_before $tns_after $failing_before $failing_after \
+    [expr {[llength $reasons] > 0 ? "worse" : "kept"}]]
+  lappend worse {*}$reasons
+}
+foreach reason $worse {
+  puts $reason
+}
+if {[llength $worse] > 0} {
+  error "eco: [llength $worse] timing figures got worse in repair, 6_final not written"
 }
 file copy -force $build/11_eco.odb $build/6_final.odb
 file copy -force $build/11_eco.def $build/6_final.def

@@ -549,6 +549,17 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 59 of 294 windows)
      - 11,955 cells, 4,377 macros
      - 58.5%
+   * - eco-11 to eco-16
+     - ECO stage on planted misses and faults of signoff-8's routed block, stops by mode and corner (``eco-11.rst``)
+     - 72,786
+     - 208.170 x 138.780
+     - +11.7 after the setup plant
+     - 0
+     - +5.5 after the hold plant
+     - 0
+     - 0 markers where repaired
+     - not reported
+     - not reported
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -584,3 +595,5 @@ used variants of the balancing step that were not taken into the flow.
 ``eco-5.rst`` records the ECO stage on planted misses and faults, and
 ``signoff-7.rst`` the recording run signoff-7, the release run signoff-8
 and signoff-9, whose final block ``worst-paths.rst`` excerpts.
+``eco-11.rst`` records the ECO stage's timing stops by mode and corner, run
+on the routed block of signoff-8.

@@ -150,12 +150,14 @@ reads in place. Python 3 with pytest runs the model tests.
   15.3 ps at FF. Their setup and hold values are written from the same flat
   figures that `make check-liberty` compares, so only the clock-to-output
   arcs are compared independently.
-- The ECO stage stops on the worst slack only, so a slack that falls but
-  stays met, or a larger TNS, passes. Its hold repair leaves the false path
-  from `scan_en` in place, so its hold figure with `scan_en` free is measured
-  with those paths before repair and without them after. A Vt swap counts as
-  no change of wiring, yet eco-9's 258 swaps started the router at 1,502
-  markers; the cause was not traced.
+- The ECO stage stops when the worst slack, the TNS or the number of failing
+  endpoints gets worse in repair, for setup and hold at SS and FF and for
+  hold with `scan_en` free (`runs/eco-11.rst`). Its 0.5 ps tolerance on the worst slack is close to
+  the 0.34 ps that an untouched path lost between extractions in eco-11, so
+  a larger repair could be stopped by extraction alone. The TNS rule and a
+  met slack that falls were not seen to stop the stage on their own. A Vt
+  swap counts as no change of wiring, yet eco-9's 258 swaps started the
+  router at 1,502 markers (1,572 in eco-15); the cause was not traced.
 - DRC ran on the 59 of 294 windows that the command sampled, and
   equivalence was proved with `scan_en` at 0 only.
 - Mutant survivors 3, 27, 29 and 94 change no output for any legal input:
