@@ -11,9 +11,10 @@ to place, route, time and power it in the top. The SCUTUM-ATTN interface
 document gives what happens at each port, and the SCUTUM-ATTN specification
 gives the design.
 
-Every figure taken from a run names that run. signoff-7 recorded the
-figures of release 1.0's flow from an empty build, and the release run
-signoff-8 repeated every one of them.
+Every figure taken from a run names that run. These notes describe release
+1.1, whose figures signoff-10 recorded. Figures from the release 1.0 runs
+signoff-7 and signoff-8 are named as such and were not measured again
+where the clock tree cannot change them.
 
 Outline and pins
 ----------------
@@ -123,10 +124,10 @@ that mean at every corner.
 The figures below come from the project's clock tree report
 (``make clock-tree-report``) on the final block, timed one corner at a time
 with the SPEF of the hand-off views. Insertion delay is the mean arrival over
-every register of the clock. The port registers are the 399 registers on
+every register of the clock. The port registers are the 400 registers on
 ``core_clk`` ports and the 20 on ``ring_clk`` ports.
 
-.. list-table:: Insertion delay and skew in ps, signoff-7
+.. list-table:: Insertion delay and skew in ps, signoff-10
    :header-rows: 1
 
    * - clock
@@ -137,47 +138,50 @@ every register of the clock. The port registers are the 399 registers on
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 343.9
-     - 316.4 to 387.4
-     - 71.0
-     - 42.4
+     - 278.5
+     - 255.6 to 301.2
+     - 45.6
+     - 13.6
    * - ``core_clk``
      - TT
-     - 254.5
-     - 233.7 to 286.3
-     - 52.6
-     - 31.0
+     - 213.0
+     - 194.8 to 228.8
+     - 34.1
+     - 9.5
    * - ``core_clk``
      - FF
-     - 204.2
-     - 187.3 to 234.1
-     - 46.8
+     - 176.4
+     - 160.0 to 188.6
      - 28.6
+     - 11.2
    * - ``ring_clk``
      - SS
-     - 87.2
-     - 80.7 to 91.2
-     - 10.5
-     - 6.2
+     - 85.6
+     - 80.5 to 89.4
+     - 8.9
+     - 4.7
    * - ``ring_clk``
      - TT
-     - 65.0
-     - 58.6 to 68.9
-     - 10.3
-     - 6.0
+     - 63.8
+     - 58.8 to 67.5
+     - 8.7
+     - 4.6
    * - ``ring_clk``
      - FF
-     - 53.1
-     - 46.5 to 57.1
-     - 10.5
-     - 6.1
+     - 52.1
+     - 46.9 to 55.9
+     - 9.0
+     - 4.7
 
-The worst clock-pin slew of the registers is 51.8 ps at SS, 39.8 ps at TT and
-36.2 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
-into 66.4 ps from the port to the root buffer's output, 175.8 ps of trunk,
-22.7 ps in the clock gates, 40.2 ps of balance buffers and 38.8 ps of leaf
-(means over every register, signoff-7). The SRAM clock pins arrive at 350.5
-ps on average at SS, 263.1 ps at TT and 213.9 ps at FF.
+The worst clock-pin slew of the registers is 52.2 ps at SS, 39.9 ps at TT and
+37.4 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
+into 29.9 ps from the port to the root buffer's output, 152.1 ps of trunk,
+27.3 ps in the clock gates, 32.1 ps of balance cells and 37.1 ps of leaf
+(means over every register, signoff-10). The SRAM clock pins arrive about
+35 ps ahead of the registers, at 243.7 ps on average at SS, 187.0 ps at TT
+and 155.4 ps at FF, and the registers that capture ``kv_data`` about 20 ps
+ahead. The insertion delay fell by 65 ps at SS from release 1.0, so a top
+balanced to the views of release 1.0 must be balanced again.
 
 Port budgets
 ------------
@@ -264,8 +268,10 @@ the port buffer and one hold buffer into the load logic of the output FIFO.
 The east register loads when ``out_valid`` is low or ``out_ready`` is high,
 and the FIFO pops when it loads and is not empty. Within the same cycle the
 path ends at the nine endpoints below. The slacks were timed at SS on the
-final block of signoff-7 with the SS SPEF of its views and the full 590 ps
-outside.
+final block of signoff-7 (release 1.0) with the SS SPEF of its views and
+the full 590 ps outside. They were not measured again for release 1.1, whose
+worst port path from ``out_ready`` has +139.3 ps at SS (signoff-10,
+``make worst-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -388,23 +394,23 @@ activity of the testbench's workload run (``+test=workload``, seed 1, 58.5 us
 of ``core_clk`` at 1.176 ns). That run has no cell delays, so glitch power is
 left out.
 
-.. list-table:: Power on the workload run in mW, signoff-7
+.. list-table:: Power on the workload run in mW, signoff-10
    :header-rows: 1
 
    * - part
      - power
    * - clock network
-     - 4.47
+     - 4.78
    * - sequential cells
-     - 5.58
+     - 5.56
    * - combinational cells
-     - 7.43
+     - 7.26
    * - SRAM macros, from their own Liberty views
      - 31.07
    * - total
-     - 48.55
+     - 48.66
 
-Of the total, 40.45 mW is internal power, 6.93 mW switching and 1.16 mW
+Of the total, 40.59 mW is internal power, 6.91 mW switching and 1.16 mW
 leakage. The macros take 64%. Their power is that of the platform's SRAM
 abstracts and is not characterized, so every power figure is an estimate.
 Earlier limits added a fixed 15 mW to the macros on top of their own views
@@ -470,16 +476,16 @@ The block's limit is a static drop of 3% per rail from the feed points, at
      - worst drop
      - where
    * - VDD
-     - 1.60% (11.2 mV), signoff-7
+     - 1.61% (11.3 mV), signoff-10
      - ingress SRAM ``u_kv_ingress/u_pool/g_slice[0]`` at (19.246, 111.408)
    * - VSS
-     - 1.56% (10.9 mV), signoff-7
+     - 1.56% (10.9 mV), signoff-10
      - the same SRAM
 
 The drops of the block and of your grid add, so the chip's IR-drop limit
 must be shared between the two levels. If the chip's limit is also 3% per
-rail, your grid over the block may drop at most what the block leaves (1.40%
-VDD and 1.44% VSS at signoff-7).
+rail, your grid over the block may drop at most what the block leaves (1.39%
+VDD and 1.44% VSS at signoff-10).
 
 SRAM timing view
 ----------------

@@ -165,3 +165,79 @@ the balancing step does not converge to zero changes (cts-20 still changed 33
 branches in its last pass, most of them SRAM branches and branches within 8
 ps of the target). cts-21 and cts-22 ran with 3 threads, so the flow's run
 at 8 threads does not repeat them exactly.
+
+On the final block
+------------------
+
+The flow with cts-22 was built from the stitched block (global routing
+route-13, detailed routing route-14, the ECO stage eco-17, which found
+nothing to repair), and signoff-10 signed it off. ``make clock-tree-report``
+on its extracted views:
+
+.. list-table:: ``core_clk`` on the extracted final block, ps
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0 (signoff-8)
+     - release 1.1 (signoff-10)
+   * - insertion at SS, TT, FF
+     - at most 300 at SS
+     - 343.9, 254.5, 204.2
+     - 278.5, 213.0, 176.4
+   * - register skew at SS, TT, FF
+     - at most 45 at SS
+     - 71.0, 52.6, 46.8
+     - 45.6, 34.1, 28.6
+   * - port registers to the mean at SS, TT, FF
+     - within 58.8
+     - 42.4, 31.0, 28.6
+     - 13.6, 9.5, 11.2
+   * - clock-pin slew at TT
+     - at most 60
+     - 39.8
+     - 39.9
+   * - balance cells or delay buffers in series
+     - at most 2
+     - 6
+     - 2
+   * - SRAM clock pins, mean at SS
+     -
+     - 350.5
+     - 243.7
+
+Skew misses its target by 0.6 ps. The final block's registers run from 255.6
+to 301.2 ps at SS. The cause was not traced further than the clock tree
+step, where the branch means lay within about 8 ps of the target and the
+widest branches spread their own registers over up to 16 ps.
+
+``make hold-report``, ``func`` at FF, misses before the clock tree step's
+repair by class (``shift`` gives the same counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.0 (cts-12)
+     - release 1.1 (cts-22)
+   * - data paths
+     - 642
+     - 46
+   * - input ports
+     - 319
+     - 294
+   * - scan links
+     - 591
+     - 56
+   * - SRAM input pins
+     - 629
+     - 181
+   * - total
+     - 2,181
+     - 577
+
+After the step's repair one endpoint was left at -0.0 ps at FF, a scan link
+between two branch points, which global routing repaired. The final block
+holds 1,386 ``HB`` cells, 46 of them balance cells in the tree, against 4,751.
+Clock power at TT rose from 4.47 to 4.78 mW (signoff-10); its cause was not
+traced.

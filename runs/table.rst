@@ -560,6 +560,72 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 markers where repaired
      - not reported
      - not reported
+   * - cts-13 to cts-21
+     - clock tree step trials on signoff-8's stitched block (``cts-13.rst``)
+     - 72,786
+     - 208.170 x 138.780
+     - 19.4 to 23.9
+     - 0
+     - 1,453 to 2,159 endpoints repaired
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - cts-22
+     - clock tree, branches balanced, chains by branch (signoff-10)
+     - 72,786
+     - 208.170 x 138.780
+     - 20.9
+     - 0
+     - 875 delay cells, 45 of them balance cells
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - route-13
+     - global routing with repair, 8 ps hold margin (signoff-10)
+     - 72,786
+     - 208.170 x 138.780
+     - 36.7
+     - 0
+     - +8.0 (estimate), 511 delay cells
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - route-14
+     - detailed routing (signoff-10)
+     - 72,786
+     - 208.170 x 138.780
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - eco-17
+     - ECO stage, nothing to repair (signoff-10)
+     - 72,786
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.2 at FF
+     - 0
+     - 0 router markers
+     - not reported
+     - not reported
+   * - signoff-10
+     - recording run of release 1.1 on its build, SIGNOFF PASS
+     - 72,786
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.15 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 11,625 cells, 4,377 macros
+     - 57.3%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -597,3 +663,10 @@ used variants of the balancing step that were not taken into the flow.
 and signoff-9, whose final block ``worst-paths.rst`` excerpts.
 ``eco-11.rst`` records the ECO stage's timing stops by mode and corner, run
 on the routed block of signoff-8.
+
+``cts-13.rst`` records the clock tree of release 1.1: the trials cts-13 to
+cts-21 and cts-22, the clock tree step of signoff-10. ``route-estimate.rst``
+measures global routing's hold optimism against extraction, which set its
+8 ps margin. signoff-10 ran ``make signoff`` with ``--record`` on the build
+of the release flow (cts-22, route-13, route-14, eco-17), and
+``worst-paths.rst`` excerpts its final block.

@@ -11,82 +11,92 @@ timing reports.
 
 ![Routed block](runs/layout.png)
 
-The routed block of run signoff-8 (cells and signal wires, without the supply
-grid), written by `make picture`, which also draws the floorplan below with
-the macros named and the cells coloured by unit.
+The routed block of run signoff-10 (release 1.1; cells and signal wires,
+without the supply grid), written by `make picture`, which also draws the
+floorplan below with the macros named and the cells coloured by unit.
 
 ![Floorplan by unit](runs/floorplan.png)
 
 ## Status
 
-Release 1.0 is commit 9f26775 (`doc/release-1.0.rst`). Its release run
-signoff-8, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean
-checkout of that commit with an empty build folder, rebuilt the block from
-synthesis and gave SIGNOFF PASS (31 checks passed, the rest not applicable), with every fault and every own
-check passing and its figures within the record check's tolerance of
-`runs/signoff.csv`. A second `make signoff` at that commit with the build kept rebuilt
-nothing before the sign-off command, both on signoff-8's build and on
-signoff-7's (signoff-9, which went on to SIGNOFF PASS). `signoff/pending` is empty.
+Release 1.1 rebuilds the clock tree of release 1.0 from its causes, with the
+RTL unchanged (`doc/release-1.1.rst`). Its figures come from run signoff-10,
+`make signoff NUM_CORES=8` on the build of the release commit's flow, which
+gave SIGNOFF PASS (30 checks passed, the rest not applicable) with every own
+check and all 10 faults passing, and which wrote `runs/signoff.csv`
+(`--record`). The release run, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` in a clean checkout of the release commit with an
+empty build folder, is signoff-11; this file names its result once it has
+finished. `signoff/pending` is empty.
+
+Release 1.0 is commit 9f26775 (`doc/release-1.0.rst`, run signoff-8). It
+stays buildable at that commit: check it out and run `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` with an empty build folder.
 
 The RTL is frozen at commit c777642, the last commit that changed `rtl/` or
-`sim/`. The outline is final: die 208.170 x 138.780 um (die_area_um2
-28,889.8), core 206.010 x 136.620 um, from 53.98% starting utilization.
+`sim/`, and the testbench and its vectors are locked as released. The outline
+is final: die 208.170 x 138.780 um (die_area_um2 28,889.8), core 206.010 x
+136.620 um, from 53.98% starting utilization.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +53.1 ps worst slack | signoff-8 |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +9.2 ps at SS, +7.7 ps at TT, +1.4 ps at FF, the same in `func` and `shift` | signoff-8 |
-| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 42.4, 31.0 and 28.6 ps at SS, TT and FF | signoff-8, `make clock-tree-report` |
-| clock insertion and skew | none given | `core_clk` 343.9 ps and 71.0 ps at SS, 254.5 ps and 52.6 ps at TT, 204.2 ps and 46.8 ps at FF | signoff-8, `make clock-tree-report` |
-| clock-pin slew | 60 ps at TT | 39.8 ps (51.8 ps at SS, 36.2 ps at FF) | signoff-8 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-8 |
-| port buffers | a buffer at every switching port | passed, 319 input buffers kept by dont_touch, their supply pins joined where they are made | signoff-8 |
-| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions in every stalled unit pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +176.6 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-8 |
-| routing | M1 to M7, no marker, no open or short | passed, 461,553 um of wire, 802,930 vias, 0 router markers | signoff-8 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,471 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-8 |
-| static IR drop | 3% per rail | 1.60% VDD (11.2 mV), 1.56% VSS | signoff-8 |
-| power | none given | 48.55 mW at TT on the workload run, of which 31.07 mW in the SRAM macros (their own Liberty views), 4.47 mW clock, 1.16 mW leakage | signoff-8 |
-| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks, with the R13 width pattern and the first block of every restart | signoff-8 (bench `+test=workload`) |
-| bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists; 5 short runs pass at 16 lanes | signoff-8 (bench, gatesim), `make check-lanes` |
-| equivalence | final netlist equals synthesis and RTL | proved for all 13,220 registers, 76 outputs and 1,043 macro inputs with `scan_en` at 0 | signoff-8 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-8 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-8 |
-| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes after synthesis (89,832 at 16), 81,247 placed cells with fill excluded | synth-2, signoff-8 |
-| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 58.5% after routing | signoff-8 |
-| SLVT share | at most 32% of cells | 8.2% after synthesis, 3.6% after placement | `make checks` in signoff-8 |
-| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the final netlist | `make check-scan` in signoff-8 |
-| four-state reset | no control output unknown after reset | passed, both resets and each alone | `make check-four-state` in signoff-8 |
-| hand-off views | LEF and Liberty at SS and FF match the block | the committed LEF and Liberty models equal the rebuilt ones (`rebuilt`); `make check-liberty` and `make check-lef` pass | signoff-8 |
+| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +88.9 ps worst slack (release 1.0: +53.1) | signoff-10 |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +5.3 ps at SS, +5.4 ps at TT, +1.15 ps at FF, the same in `func` and `shift` | signoff-10 |
+| clock insertion | at most 300 ps at SS | `core_clk` 278.5 ps at SS, 213.0 ps at TT, 176.4 ps at FF (release 1.0: 343.9, 254.5, 204.2) | signoff-10, `make clock-tree-report` |
+| register skew | at most 45 ps at SS | 45.6 ps at SS (missed by 0.6 ps), 34.1 ps at TT, 28.6 ps at FF (release 1.0: 71.0, 52.6, 46.8) | signoff-10, `make clock-tree-report` |
+| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 13.6, 9.5 and 11.2 ps at SS, TT and FF | signoff-10 |
+| balance cells in series | at most 2 anywhere in the tree | 2 | signoff-10, `make clock-tree-report` |
+| clock-pin slew | 60 ps at TT | 39.9 ps (52.2 ps at SS, 37.4 ps at FF) | signoff-10 |
+| hold delay cells | at most 2,000 `HB` cells | 1,386, of which 46 are balance cells in the clock tree (release 1.0: 4,751) | signoff-10 |
+| power | clock below 4.47 mW and total at most 48.55 mW at TT | clock 4.78 mW and total 48.66 mW (both missed), of which 31.07 mW in the SRAM macros (their own Liberty views) and 1.16 mW leakage | signoff-10 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-10 |
+| port buffers | a buffer at every switching port | passed | signoff-10 |
+| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +218.7 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-10 |
+| routing | M1 to M7, no marker, no open or short | passed, 445,683 um of wire, 784,461 vias, 0 router markers | signoff-10 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,322 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-10 |
+| static IR drop | 3% per rail | 1.61% VDD (11.3 mV), 1.56% VSS | signoff-10 |
+| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks | signoff-10 (bench `+test=workload`) |
+| bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists | signoff-10 (bench, gatesim), `make check-lanes` |
+| equivalence | final netlist equals synthesis and RTL | `equiv`: all 13,220 registers, 76 outputs and 1,043 macro inputs proved equal to the synthesised netlist. `rtl`: 76 outputs and 1,043 macro inputs proved equal to the RTL, 13,222 of 13,315 registers' next states proved, and the command notes that this is not a full proof, because 90 of 40,840 compare points (product bits of the score lanes) rest on 64 random runs of 20,000 cycles with 0 differences. Both with `scan_en` at 0 only | signoff-10 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-10 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-10 |
+| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes after synthesis (89,832 at 16), 77,870 placed cells with fill excluded | synth-2, signoff-10 |
+| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 57.3% after routing | signoff-10 |
+| SLVT share | at most 32% of cells | 8.2% after synthesis | `make checks` in signoff-10 |
+| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the final netlist | `make check-scan` in signoff-10 |
+| four-state reset | no control output unknown after reset | passed, both resets and each alone | `make check-four-state` in signoff-10 |
+| hand-off views | LEF, and early and late Liberty at SS and FF, match the block | the committed views equal the rebuilt ones (`rebuilt`, 5 of 5); `make check-liberty` (early and late arcs) and `make check-lef` pass | signoff-10 |
 
-The figures were first recorded by signoff-7 (`--record`, with the flow of
-commit 75c6a74, whose stage stamps equal those of the release commit), and
-signoff-8 repeated them. The stage runs are place-7, cts-12, route-11,
-route-12 and eco-10 (`runs/signoff-7.rst`). Timing rests on the SRAM macros' typical-only view, so every slack
-figure through them is an estimate, and so are the power and IR-drop figures.
+The stage runs are cts-22, route-13, route-14 and eco-17 (`runs/cts-13.rst`,
+`runs/table.rst`). Timing rests on the SRAM macros' typical-only view, so
+every slack figure through them is an estimate, and so are the power and
+IR-drop figures.
 
-## Hold repair and the clock tree
+## The clock tree and hold repair
 
-The clock tree step used to insert 8,399 delay cells (cts-6). The misses were
-scan links: the chains had been stitched by location before the tree
-existed, so most links joined flops below different clock gates, whose clock
-paths part near the root and carry about 21 ps of derate at FF. The clock
-tree step now links each chain again leaf net by leaf net (4,082 of 6,082
-misses before, 525 of 2,181 after). In signoff-7 the clock tree step inserted
-3,107 delay cells and global routing 1,645, against 8,399 and 253 in the
-build of signoff-6. The final block holds 4,751 `HB` delay cells (5.8% of the
-placed cells), against 11,479 (13.1%) in signoff-6. What remains is shown with
-its paths in `runs/cts-7.rst`: 629 SRAM input pins with the macros' 50 ps hold
-time, 319 data inputs whose minimum budget of 0 ps meets the full insertion
-delay with derate, about 600 short functional paths between clock gates, and
-the 15 ps margin of global routing on the scan links.
+The `core_clk` tree is planned in the specification (section Clocks, resets
+and crossings, Clock tree). Every register hangs below one branch point: one
+of the 95 clock gates, moved to its registers' centroid and sized to
+`ICGx3`, or one of 16 `BUFx4` register stages that group the 1,222 ungated
+registers. The root buffer stands at the pin, the builder's delay buffers
+and second root buffer are removed, and a balancing step measures the
+branches, moves the latest up the trunk and delays the early ones by at most
+two balance cells. The SRAMs are clocked about 35 ps ahead of the registers,
+and the branch of the KV input registers 20 ps ahead. At SS the insertion
+splits into 29.9 ps from the port to the root buffer's output, 152.1 ps of
+trunk, 27.3 ps of clock gate, 32.1 ps of balance cells and 37.1 ps of leaf.
+`runs/cts-13.rst` records every attempt, cts-13 to cts-22, the failed ones
+too.
 
-The insertion delay at SS splits into 66 ps from the port to the root buffer,
-176 ps of trunk, 23 ps of clock gate, 40 ps of balance buffers and 39 ps of
-leaf. The ungated registers pass six delay buffers that the tree builder puts
-in front of their subtree, and the gated branches are then delayed to meet
-them. Removing those buffers cut insertion by 53 ps but left 174 ps of skew
-(cts-11), so the tree is kept as built, and the worst setup path still loses
-84 ps to that skew (`runs/worst-paths.rst`).
+Hold repair now leaves 1,386 `HB` cells against 4,751. Before the clock tree
+step's repair, at FF in `func`, 577 endpoints missed against 2,181 (`make
+hold-report`): the SRAM lead took the SRAM input misses from 629 to 181, the
+scan chains, now linked leaf by leaf within each branch point, took the scan
+links from 591 to 56, and the balanced tree took the data paths from 642 to
+46. Global routing repairs hold to 8 ps, the 99th percentile of its optimism
+against extraction at FF near the margin (`runs/route-estimate.rst`, `make
+hold-estimate`), in place of 15 ps, and inserted 511 delay cells against
+1,645. The ECO stage found nothing to repair.
 
 ## Using the repository
 
@@ -95,13 +105,14 @@ them. Removing those buffers cut insertion by 53 ps but left 174 ps of skew
 | `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
 | `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the ECO stage and GDS into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff` | rebuilds the block to GDS and its views, runs `signoff run signoff/scutum_attn.toml` (with `SIGNOFF_FLAGS`, such as `--release` or `--record`) and every own check, and fails if any fails |
-| `make views` | GDS, LEF, Liberty (SS, FF), netlist, SPEF (SS, TT, FF), SDC and timing reports of the routed block in `build/flow/views` |
+| `make views` | GDS, LEF, early and late Liberty (SS, FF), netlist, SPEF (SS, TT, FF), SDC and timing reports of the routed block in `build/flow/views` |
 | `make handoff` | copies the built LEF and Liberty views into `handoff/` |
-| `make check-liberty`, `make check-lef` | the Liberty models against flat timing at SS and FF, and the LEF against the pin plan and feed points, each also on an altered copy that must fail |
+| `make check-liberty`, `make check-lef` | the early and late Liberty models against flat minimum and maximum timing at SS and FF, and the LEF against the pin plan and feed points, each also on an altered copy that must fail |
 | `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check and the global stall check, each also on a bad input that must fail |
 | `make clock-tree-report` | insertion delay by stage, skew and port-register spread of the routed, extracted tree at SS, TT and FF, and a slowed copy that must fail |
 | `make worst-paths` | the worst setup endpoints at SS, the worst hold path at FF in each mode and the worst port path of each edge |
 | `make hold-report` | hold misses by cause before and after the clock tree step's repair, in both modes, and a run on the kit's clock gate views that must fail |
+| `make hold-estimate` | hold slack by endpoint at the global routes against extraction, by class, and a copy with an unreadable line that must fail |
 | `make check-eco` | the ECO stage on planted misses and faults, on a copy of the routed block |
 | `make checks` | outline, SLVT share and floorplan checks on the built databases |
 | `make picture` | the pictures `runs/layout.png` and `runs/floorplan.png` |
@@ -123,41 +134,42 @@ reads in place. Python 3 with pytest runs the model tests.
 - `doc/interface.rst`: ports, ring registers and the outcome of every transfer
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration, with the hand-off list
-- `doc/release-1.0.rst`: the release note
+- `doc/release-1.0.rst`, `doc/release-1.1.rst`: the release notes
 - `handoff/`: the committed LEF and Liberty views
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## Open items
 
-- The count at 8 lanes, 72,786 cells after synthesis (81,247 placed), is
+- Register skew at SS is 45.6 ps on the extracted block, 0.6 ps over the 45
+  ps target. The balancing step brings the branch means within about 8 ps of
+  its target, and the spread inside the widest branches (up to 16 ps, the
+  clock gates whose registers span 100 um, at the clock tree step) makes up the rest. Three
+  balancing schemes were tried (cts-14, cts-15 to cts-19, cts-20 to cts-22 in
+  `runs/cts-13.rst`); 45.6 ps is the best.
+- Clock power at TT is 4.78 mW against the 4.47 mW of release 1.0 and the
+  target below it, and total power 48.66 mW against 48.55 mW. The tree's
+  1,733 builder buffers take 4.22 mW of it, the 108 balance cells 0.20 mW,
+  the 8 SRAM clock buffers 0.18 mW and the 95 `ICGx3` gates 0.08 mW
+  (instances of the sign-off power run). Which change raised it was not
+  traced, and only this one tree was measured for power, so the three
+  attempts that the target calls for were not made.
+- The count at 8 lanes, 72,786 cells after synthesis (77,870 placed), is
   still 46% above the requirements' figure of about 50,000. The units that do
   not scale with the lanes (ingress, softmax, output stage) hold about 27,800
   cells, twice the plan's estimate for them (`runs/synth-2.rst`).
-- Hold repair leaves 4,751 delay cells, 5.8% of the placed cells, above the
-  2% aimed at. The causes are shown with their paths in `runs/cts-7.rst`.
-  Clocking the SRAMs earlier (cts-10 needed 1,300 delay cells at the clock
-  tree step) and a smaller global-routing hold margin where extraction agrees
-  with the estimate are the next steps; neither is in the flow.
-- Insertion delay (343.9 ps at SS) and register skew (71.0 ps) were broken
-  down by stage but not lowered: balancing every ungated leaf did not settle
-  (cts-9) and removing the builder's delay buffers left 174 ps of skew
-  (cts-11).
-- Hold at FF is met by 1.4 ps, on an ingress SRAM write-data pin whose clock
-  arrives 32 ps after the launching register. Flat timing at the top can read
-  hold inside a block a few picoseconds worse than the block alone.
-- The Liberty models have one clock-to-output arc per edge, so a hold check
-  at the top on the block's outputs is optimistic by up to 31.2 ps at SS and
-  15.3 ps at FF. Their setup and hold values are written from the same flat
-  figures that `make check-liberty` compares, so only the clock-to-output
-  arcs are compared independently.
-- The ECO stage stops when the worst slack, the TNS or the number of failing
-  endpoints gets worse in repair, for setup and hold at SS and FF and for
-  hold with `scan_en` free (`runs/eco-11.rst`). Its 0.5 ps tolerance on the worst slack is close to
-  the 0.34 ps that an untouched path lost between extractions in eco-11, so
-  a larger repair could be stopped by extraction alone. The TNS rule and a
-  met slack that falls were not seen to stop the stage on their own. A Vt
-  swap counts as no change of wiring, yet eco-9's 258 swaps started the
-  router at 1,502 markers (1,572 in eco-15); the cause was not traced.
+- Hold at FF is met by 1.15 ps, on a scan link between two clock gates'
+  subtrees. Flat timing at the top can read hold inside a block a few
+  picoseconds worse than the block alone.
+- The early Liberty models are compared with flat timing at one load (5 fF),
+  and their transitions are not compared.
+- The ECO stage's 0.5 ps tolerance lies 0.16 ps above the largest drift seen
+  between extraction before and after a small repair, and its TNS rule has
+  not been seen stopping the stage on its own. A Vt swap counts as no change
+  of wiring, yet eco-9's 258 swaps started the router at 1,502 markers; the
+  cause was not traced. The DRT-1231 retry of the ECO stage was not needed
+  in signoff-10, whose ECO stage repaired nothing, so it has not run.
+- The balancing step does not settle to zero changes; its last pass in
+  cts-22 still changed branches within a few picoseconds of the target.
 - DRC ran on the 59 of 294 windows that the command sampled, and
   equivalence was proved with `scan_en` at 0 only.
 - Mutant survivors 3, 27, 29 and 94 change no output for any legal input:
