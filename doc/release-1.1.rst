@@ -30,10 +30,12 @@ Changes
 Runs
 ----
 
-The figures come from signoff-10, ``make signoff NUM_CORES=8`` on the build
-of the release flow, which gave SIGNOFF PASS (30 checks passed, frozen,
-antenna, levels and record not applicable) and wrote ``runs/signoff.csv``
-with ``--record``. Every own check and all 10 faults passed. The release run
+The figures come from signoff-10 on the build of the release flow: the own
+checks of ``make signoff NUM_CORES=8``, which all passed, and the sign-off
+command as that target calls it, with ``--record``, which gave SIGNOFF PASS
+(30 checks passed, frozen, antenna, levels and record not applicable, all 10
+faults passing) and wrote ``runs/signoff.csv``. The command refuses
+``--release`` together with ``--record``. The release run
 signoff-11 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
 checkout of the release commit with an empty build folder.
 

@@ -20,11 +20,12 @@ floorplan below with the macros named and the cells coloured by unit.
 ## Status
 
 Release 1.1 rebuilds the clock tree of release 1.0 from its causes, with the
-RTL unchanged (`doc/release-1.1.rst`). Its figures come from run signoff-10,
-`make signoff NUM_CORES=8` on the build of the release commit's flow, which
-gave SIGNOFF PASS (30 checks passed, the rest not applicable) with every own
-check and all 10 faults passing, and which wrote `runs/signoff.csv`
-(`--record`). The release run, `make signoff NUM_CORES=8
+RTL unchanged (`doc/release-1.1.rst`). Its figures come from run signoff-10
+on the build of the release commit's flow: the own checks of `make signoff
+NUM_CORES=8`, all passing, and the sign-off command as that target calls it,
+with `--record`, which gave SIGNOFF PASS (30 checks passed, the rest not
+applicable, all 10 faults passing) and wrote `runs/signoff.csv`. The command
+refuses `--release` together with `--record`, so the two runs are separate. The release run, `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release` in a clean checkout of the release commit with an
 empty build folder, is signoff-11; this file names its result once it has
 finished. `signoff/pending` is empty.
