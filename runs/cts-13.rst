@@ -241,3 +241,60 @@ between two branch points, which global routing repaired. The final block
 holds 1,386 ``HB`` cells, 46 of them balance cells in the tree, against 4,751.
 Clock power at TT rose from 4.47 to 4.78 mW (signoff-10); its cause was not
 traced.
+
+Clock power
+-----------
+
+Clock power at TT rose from 4.47 mW (signoff-8) to 4.78 mW (signoff-10),
+although insertion fell. The final block's clock nets are driven by more
+large buffers than in release 1.0: 669 ``BUFx16f`` and 170 ``BUFx12f``
+against 610 and 132, and 391 ``BUFx8`` and 31 ``BUFx4`` against 502 and 149,
+besides the 108 balance cells and the 95 ``ICGx3`` gates. In the sign-off
+power run the builder's 1,733 buffers take 4.22 mW, the balance cells 0.20
+mW, the SRAM clock buffers 0.18 mW and the gates 0.08 mW.
+
+Three variants of the clock tree step were tried on the stitched block of
+signoff-8, with 3 threads, after the release build. Each was judged by a
+proxy, ``report_power`` at TT on the step's database with the placement
+estimate and a default input activity of 0.1, which reads the clock network
+at 5.02 mW for release 1.0's tree (cts-12) and 5.51 mW for cts-22, and by
+``make clock-tree-report``'s script at SS.
+
+.. list-table:: Clock tree step variants, TT proxy power and SS placement estimate
+   :header-rows: 1
+
+   * - run
+     - change from cts-22
+     - clock power proxy (mW)
+     - insertion (ps)
+     - register skew (ps)
+     - hold endpoints repaired
+   * - cts-22
+     - as released
+     - 5.51
+     - 301.9
+     - 36.3
+     - 860
+   * - cts-23
+     - subtree roots ``BUFx12f`` in place of ``BUFx16f``
+     - 5.18
+     - 297.6
+     - 42.1
+     - 816
+   * - cts-24
+     - as cts-23, gates ``ICGx2``
+     - 5.15
+     - 301.5
+     - 44.4
+     - 928
+   * - cts-25
+     - as cts-23, no ``BUFx12f`` in the builder's list
+     - 4.97
+     - 333.0
+     - 64.2
+     - 974
+
+Only cts-25 reads below release 1.0's tree, and it breaks the insertion and
+skew targets. cts-23 scaled by the ratio of sign-off to proxy for cts-22
+would give about 4.49 mW, still above 4.47 mW; it was not built further, so
+that figure is an estimate. None of the three is in the flow.

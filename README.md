@@ -148,12 +148,13 @@ reads in place. Python 3 with pytest runs the model tests.
   balancing schemes were tried (cts-14, cts-15 to cts-19, cts-20 to cts-22 in
   `runs/cts-13.rst`); 45.6 ps is the best.
 - Clock power at TT is 4.78 mW against the 4.47 mW of release 1.0 and the
-  target below it, and total power 48.66 mW against 48.55 mW. The tree's
-  1,733 builder buffers take 4.22 mW of it, the 108 balance cells 0.20 mW,
-  the 8 SRAM clock buffers 0.18 mW and the 95 `ICGx3` gates 0.08 mW
-  (instances of the sign-off power run). Which change raised it was not
-  traced, and only this one tree was measured for power, so the three
-  attempts that the target calls for were not made.
+  target below it, and total power 48.66 mW against 48.55 mW. The new tree's
+  clock nets are driven by more large buffers (669 `BUFx16f` and 170
+  `BUFx12f` against 610 and 132). Three variants of the clock tree step
+  (cts-23 to cts-25 in `runs/cts-13.rst`) were judged by a power proxy at the
+  clock tree step: the one that read below release 1.0's tree broke the
+  insertion and skew targets, and the best other one is estimated at about
+  4.49 mW. None is in the flow.
 - The count at 8 lanes, 72,786 cells after synthesis (77,870 placed), is
   still 46% above the requirements' figure of about 50,000. The units that do
   not scale with the lanes (ingress, softmax, output stage) hold about 27,800
