@@ -35,9 +35,13 @@ checks of ``make signoff NUM_CORES=8``, which all passed, and the sign-off
 command as that target calls it, with ``--record``, which gave SIGNOFF PASS
 (30 checks passed, frozen, antenna, levels and record not applicable, all 10
 faults passing) and wrote ``runs/signoff.csv``. The command refuses
-``--release`` together with ``--record``. The release run
-signoff-11 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
-checkout of the release commit with an empty build folder.
+``--release`` together with ``--record``. The release commit is d8185fd.
+Its release run signoff-11, ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release`` in a clean checkout of that commit with an empty
+build folder, rebuilt the block from synthesis and gave SIGNOFF PASS (31
+checks passed; record 23 of 23, faults 10 of 10, rebuilt 5 of 5), with every
+own check passing, and its figures, pictures and clock tree reports equal to
+signoff-10's.
 
 .. list-table::
    :header-rows: 1

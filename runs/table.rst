@@ -626,6 +626,17 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 59 of 294 windows)
      - 11,625 cells, 4,377 macros
      - 57.3%
+   * - signoff-11
+     - release run at d8185fd from a clean checkout, SIGNOFF PASS
+     - 72,786
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.15 at FF
+     - 0
+     - 0 (DRC on 59 of 294 windows)
+     - 11,625 cells, 4,377 macros
+     - 57.3%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -669,4 +680,5 @@ cts-21 and cts-22, the clock tree step of signoff-10. ``route-estimate.rst``
 measures global routing's hold optimism against extraction, which set its
 8 ps margin. signoff-10 ran ``make signoff`` with ``--record`` on the build
 of the release flow (cts-22, route-13, route-14, eco-17), and
-``worst-paths.rst`` excerpts its final block.
+``worst-paths.rst`` excerpts its final block. signoff-11 is the release run of
+release 1.1 from a clean checkout of d8185fd.

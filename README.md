@@ -25,10 +25,14 @@ on the build of the release commit's flow: the own checks of `make signoff
 NUM_CORES=8`, all passing, and the sign-off command as that target calls it,
 with `--record`, which gave SIGNOFF PASS (30 checks passed, the rest not
 applicable, all 10 faults passing) and wrote `runs/signoff.csv`. The command
-refuses `--release` together with `--record`, so the two runs are separate. The release run, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` in a clean checkout of the release commit with an
-empty build folder, is signoff-11; this file names its result once it has
-finished. `signoff/pending` is empty.
+refuses `--release` together with `--record`, so the two runs are separate. Release 1.1 is commit d8185fd; later commits change documents and
+records only. Its release run signoff-11, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty
+build folder, rebuilt the block from synthesis and gave SIGNOFF PASS (31
+checks passed, frozen, antenna and levels not applicable; record 23 of 23,
+faults 10 of 10, rebuilt 5 of 5), with every own check passing, the same
+pictures and the same clock tree reports as signoff-10. `signoff/pending` is
+empty.
 
 Release 1.0 is commit 9f26775 (`doc/release-1.0.rst`, run signoff-8). It
 stays buildable at that commit: check it out and run `make signoff
