@@ -166,10 +166,14 @@ the floorplan check.
        The engine enable comes from the ring's ``CONTROL`` register, which has
        no known value until the ring reset acts, so ``kv_ready`` and
        ``query_ready`` are unknown for about 12 core cycles.
-     - The interface requires ``core_rst_n`` to be released no earlier than
-       ``ring_rst_n`` when both are applied together. No RTL change.
-     - the four-state reset check (``make check-four-state``), which keeps
-       that order
+     - Release 1.1 required ``core_rst_n`` to be released no earlier than
+       ``ring_rst_n``. Release 1.2 synchronizes ``ring_rst_n`` into the core
+       and uses the reset value of ``CONTROL`` while the pin is low, so
+       either reset may be released first (specification, Clocks, resets and
+       crossings).
+     - the four-state reset check in the core-first order
+       (``make check-four-state-eco``), which fails on release 1.1's RTL and
+       final netlist; ``reset_order``
    * - R17
      - minor
      - After the north stream has been idle, each value block arrives behind
@@ -285,3 +289,59 @@ the macro sizes were not in the sections it had.
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to a table of its own.
+
+Release 1.2 ECO
+---------------
+
+The change for R16 was reviewed before the RTL patch was applied, with only
+the requirements, the specification and interface text of the change, the
+patch and the physical plan (locked cells, scan link, clock leaf). The review
+simulated every release order at the minimum and longer reset lengths, a ring
+reset alone during traffic with ``CONTROL`` written 0x00 and 0x03, and 15,000
+minimum-length ring reset pulses at random phases with the first stage forced
+to resolve either way, and found no fault in the reset logic itself. It
+showed four faults in the plan and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - moderate
+     - Both pins are high at power-up, ``core_rst_n`` is pulsed, and
+       ``ring_rst_n`` falls 20 cycles after ``core_rst_n`` rises:
+       ``kv_ready`` and ``query_ready`` are unknown for 19 cycles, because
+       ``CONTROL`` has never been reset.
+     - The interface requires both pins to be low at power-up before
+       ``core_rst_n`` is released. No RTL can know ``CONTROL`` before the
+       ring has been reset once.
+     - the four-state reset check, whose core-first order applies both
+       resets together
+   * - R19
+     - moderate
+     - The scan chain nearest to the new flops can be chain 15, the
+       ``ring_clk`` chain. The ring flop to new flop link then misses hold in
+       shift by about 100 ps at FF (estimated from the clock latencies).
+     - The ECO links the new flops only into a chain of ``core_clk`` flops.
+     - the ECO's chain report and ``make check-scan`` on the ECO block; shift
+       hold in sign-off
+   * - R20
+     - moderate
+     - The clock leaf nearest to the new flops can be behind a clock gate.
+       On the query store's stream clock, which stops during a stall, the
+       synchronizer freezes and engine enable ignores a ``CONTROL`` write of
+       0x00 for as long as the stall lasts (220 cycles in the run).
+     - The ECO hangs the new flops only on leaves ahead of every clock gate.
+     - the ECO script's leaf choice, printed in its log
+   * - R21
+     - minor
+     - The first RTL diff named ``rtl/lib/control_select.sv`` in the file list
+       but did not contain it, so it did not compile on a copy of the
+       released RTL.
+     - The RTL patch creates the file.
+     - ``make eco-src``, which applies the patches to a copy

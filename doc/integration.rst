@@ -321,15 +321,16 @@ reset pins as asynchronous in your timing.
      - 4 cycles (40 ns)
      - 2 cycles
 
-When both resets are applied together, as at power-up, release ``core_rst_n``
-no earlier than ``ring_rst_n``. The engine enable that gates ``kv_ready`` and
-``query_ready`` comes from the ring's ``CONTROL`` register, which has no known
-value until the ring reset has acted. A core released first shows
-``kv_ready`` and ``query_ready`` unknown for about 12 ``core_clk`` cycles
-(finding R16 of the SCUTUM-ATTN design review). At power-up the neighbours
-must also ignore ``kv_ready``, ``query_ready`` and ``out_valid`` until the
-internal core reset has acted, three ``core_clk`` cycles after
-``core_rst_n`` falls.
+At power-up, apply both resets before you release ``core_rst_n``. You can
+then release them in either order. While ``ring_rst_n`` is low the core uses
+the reset value of ``CONTROL``, so a core released first starts with the
+engine enabled and can take transfers while the ring is still in reset, and
+it follows ``CONTROL`` again two or three ``core_clk`` cycles after
+``ring_rst_n`` rises. Release 1.1 required ``core_rst_n`` to be released no
+earlier than ``ring_rst_n`` (finding R16 of the SCUTUM-ATTN design review);
+release 1.2 removes that order. At power-up the neighbours must still ignore
+``kv_ready``, ``query_ready`` and ``out_valid`` until the internal core reset
+has acted, three ``core_clk`` cycles after ``core_rst_n`` falls.
 
 You can reset either domain alone. After a core reset alone, the north, west
 and east neighbours must restart at a block or packet boundary, and the
@@ -680,8 +681,7 @@ What the top must do
   ``BUFx2_ASAP7_75t_L`` driving each input and at most 5 fF on each output.
 * Deliver ``out_ready`` from the writeback unit's register within 590 ps.
 * Run both clocks during reset, hold each reset for its minimum length, and
-  release ``core_rst_n`` no earlier than ``ring_rst_n`` when both are applied
-  together.
+  at power-up apply both resets before ``core_rst_n`` is released.
 * Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
   with the chain list of the flow.
 * Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.

@@ -393,12 +393,17 @@ directions, and the internal ring reset follows ``ring_rst_n`` by two
 ``ring_clk`` cycles. You must hold each pin low for at least the minimum length
 in the port table, with its clock running.
 
-At power-up, when both resets are applied together, release ``core_rst_n`` no
-earlier than ``ring_rst_n``. The engine enable that gates ``kv_ready`` and
-``query_ready`` comes from the ring's ``CONTROL`` register, which holds no
-known value until the ring reset has acted, so a core that leaves reset first
-shows ``kv_ready`` and ``query_ready`` unknown in four-state simulation until
-the ring catches up (about 12 ``core_clk`` cycles at the minimum lengths).
+At power-up both pins must be low before ``core_rst_n`` is released, and
+either pin may then be released first. While ``ring_rst_n`` is low, the core
+uses the reset value of ``CONTROL`` (engine enable 1, status clear 0), so a core
+that leaves reset ahead of the ring starts enabled and can take transfers while
+the ring is still in reset. Two or three ``core_clk`` cycles after
+``ring_rst_n`` rises, the core follows ``CONTROL`` again through its
+synchronizers. Earlier releases required ``core_rst_n`` to be released no
+earlier than ``ring_rst_n`` at power-up, and that order still works. Note that
+``CONTROL`` has no known value until the ring has been reset once, so a
+``ring_rst_n`` that is first asserted after the core has left reset leaves
+``kv_ready`` and ``query_ready`` unknown until it falls.
 
 No port takes a transfer while its domain is in reset. While the core is in
 reset, ``kv_ready``, ``query_ready`` and ``out_valid`` are low. At power-up
@@ -427,7 +432,8 @@ ready both high, is taken like any other.
        ``CONTROL`` again through its synchronizers.
    * - ring alone
      - The ring registers return to their reset values. ``CONTROL`` returns
-       to 0x01, so in the core engine enable returns to 1, which releases
+       to 0x01. In the core, engine enable returns to 1 two or three
+       ``core_clk`` cycles after ``ring_rst_n`` falls, which releases
        ``kv_ready`` and ``query_ready`` if it was 0, and status clear returns
        to 0. The engine keeps running, and no transfer on the north, west or
        east port is lost. Ring bytes that arrive during the reset are lost,

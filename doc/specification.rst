@@ -805,6 +805,50 @@ The control bits of the ring cross into the core through two-flip-flop
 synchronizers. The status bits and counters cross into the ring as a snapshot,
 described in the next section.
 
+The core also follows the ring reset pin. ``ring_rst_n`` passes a second
+two-flip-flop synchronizer, in the core domain (``u_ring_reset_core_sync`` in
+``u_config_ring``, with no reset of its own), and while its output is low the
+core uses the reset value of ``CONTROL`` (engine enable 1, status clear 0) in
+place of the synchronized bits. ``CONTROL`` has no known value until the ring
+reset has acted, two ``ring_clk`` cycles after the pin falls, and it is reset
+from the third ``ring_clk`` edge on. At the minimum length the pin rises after
+the fourth edge, at least one ``ring_clk`` cycle (8 ``core_clk`` cycles) after
+``CONTROL`` became known, while the control synchronizers need only two. When
+the core sees the pin high, two or three ``core_clk`` cycles after it rose, the
+synchronized bits therefore already hold the reset value, or a later write, and
+the switch causes no change. Either reset may be released first, provided
+both are low at power-up before ``core_rst_n`` rises.
+
+.. list-table:: Release order at power-up, both resets at their minimum length
+   :header-rows: 1
+
+   * - order
+     - outcome in the core
+   * - ``ring_rst_n`` first
+     - The core leaves reset with the synchronized ``CONTROL``, which holds its
+       reset value or a later write.
+   * - ``core_rst_n`` first
+     - The core leaves reset with engine enable 1 and status clear 0, so
+       ``kv_ready`` and ``query_ready`` can rise while the ring is still in
+       reset. It follows the synchronized ``CONTROL`` from two or three
+       ``core_clk`` cycles after ``ring_rst_n`` rises.
+   * - both at one time
+     - Either of the above, as the synchronizers resolve.
+
+In each order the core's outputs are known from the fourth ``core_clk`` edge
+after ``core_rst_n`` falls: the new synchronizer samples a known pin from its
+first edge, ahead of the internal core reset. A ring reset alone now moves
+engine enable to 1 and status clear to 0 two or three ``core_clk`` cycles
+after the pin falls, where the reset value used to arrive through the ring and
+the control synchronizers some three ``ring_clk`` cycles later. The engine
+keeps running through it and takes every transfer.
+
+The synchronizer's two flip-flops are scan flip-flops on the chain nearest to
+them, first stage ahead of the second, so that in functional mode the first
+stage feeds only the second, and both are clocked from the nearest leaf of the
+core clock tree. Release 1.2 adds them and the select to the routed block of
+release 1.1 as an ECO.
+
 Clock tree
 ~~~~~~~~~~
 
