@@ -9,6 +9,21 @@ export FLOW_DIR := flow
 export NUM_CORES ?= 8
 export CORNERS ?= SS
 export RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))
+# ECO_BLOCK = 1 builds the release 1.2 ECO block in BUILD_DIR from the final
+# block in ECO_START, with the patched sources in BUILD_DIR/src
+ECO_BLOCK ?= 0
+ECO_DIR ?= build/eco
+ifeq ($(ECO_BLOCK),1)
+ECO_START ?= build/flow
+RTL_FILES := $(sort $(wildcard $(BUILD_DIR)/src/rtl/lib/*.sv)) $(sort $(wildcard $(BUILD_DIR)/src/rtl/*.sv))
+CHECKS_DIR := $(BUILD_DIR)/checks
+HANDOFF_DIR := handoff
+PICTURE_DIR := runs
+else
+CHECKS_DIR := build/checks
+HANDOFF_DIR := handoff/release-1.1
+PICTURE_DIR := $(BUILD_DIR)/pictures
+endif
 export GLOBAL_PLACE_TIMING ?= 1
 export PYTHON_EXE ?= python3
 # LANES for a trial synthesis; empty builds the RTL default
@@ -127,8 +142,27 @@ $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb $(STAMPS)/route.md5 |
 # Timing repair on the routed block, with incremental routing of the nets
 # that it touched. ECO_REPAIR = 0 copies the routed block unchanged.
 ECO_REPAIR ?= 1
+ifneq ($(ECO_BLOCK),1)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb $(STAMPS)/eco.md5 | $(LOGS)
 	ECO_REPAIR=$(ECO_REPAIR) $(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+else
+
+# Functional ECO block
+# The changed cones come from the connections of the released and the
+# patched synthesized netlists, and the ECO script copies them into release
+# 1.1's final block.
+$(eval $(call content_stamp,eco_block,eco/eco.tcl eco/connections.tcl eco/cone.py flow/setup.tcl flow/platform.tcl,))
+$(BUILD_DIR)/cone/patch.tsv: $(ECO_START)/1_synth.v $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_block.md5 | $(LOGS)
+	mkdir -p $(BUILD_DIR)/cone
+	NETLIST=$(ECO_START)/1_synth.v OUT=$(BUILD_DIR)/cone/start.tsv BUILD_DIR=$(BUILD_DIR)/cone \
+	  $(CHECK) eco/connections.tcl > $(LOGS)/eco_connections_start.log 2>&1
+	NETLIST=$(BUILD_DIR)/1_synth.v OUT=$(BUILD_DIR)/cone/patched.tsv BUILD_DIR=$(BUILD_DIR)/cone \
+	  $(CHECK) eco/connections.tcl > $(LOGS)/eco_connections_patched.log 2>&1
+	python3 eco/cone.py $(BUILD_DIR)/cone/start.tsv $(BUILD_DIR)/cone/patched.tsv --out $@
+
+$(BUILD_DIR)/6_final.odb: $(ECO_START)/6_final.odb $(BUILD_DIR)/cone/patch.tsv $(STAMPS)/eco_block.md5 | $(LOGS)
+	START_DIR=$(ECO_START) PATCH=$(BUILD_DIR)/cone/patch.tsv $(ROUTE_OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_block.log
+endif
 
 # ECO stage on planted faults
 # Copies of the routed block get a setup miss and a hold miss, which the stage
@@ -246,13 +280,14 @@ handoff:
 	for view in $(HANDOFF_VIEWS); do \
 	  test $(VIEWS)/$$view -nt $(BUILD_DIR)/6_final.odb || { echo "handoff: $(VIEWS)/$$view is missing or older than the database"; exit 1; }; \
 	done
+	mkdir -p $(HANDOFF_DIR)
 	for view in $(HANDOFF_VIEWS); do \
-	  cp $(VIEWS)/$$view handoff/$$view; \
+	  cp $(VIEWS)/$$view $(HANDOFF_DIR)/$$view; \
 	done
-	for old in $(filter-out $(addprefix handoff/,$(MODEL_VIEWS)),$(wildcard handoff/*.lib)); do \
+	for old in $(filter-out $(addprefix $(HANDOFF_DIR)/,$(MODEL_VIEWS)),$(wildcard $(HANDOFF_DIR)/*.lib)); do \
 	  rm -v $$old; \
 	done
-	git status --short handoff
+	git status --short $(HANDOFF_DIR)
 
 # Liberty models against flat timing
 # Each corner is timed flat in a session of its own from the views' SPEF, and
@@ -299,7 +334,7 @@ check-lef:
 # Pictures of the routed block for the README (runs/layout.png) and of its
 # floorplan with the cells coloured by unit (runs/floorplan.png)
 picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl flow/floorplan_picture.py
-	$(CHECK) flow/picture.tcl
+	PICTURE_DIR=$(PICTURE_DIR) $(CHECK) flow/picture.tcl
 
 # Routed timing and clock tree figures at SS and FF, one corner a session
 final-report: $(BUILD_DIR)/6_final.odb flow/final_report.tcl | $(LOGS)
@@ -439,18 +474,21 @@ check-scripts: $(PLACED) | $(LOGS)
 	@echo "check-scripts: every check failed on its faulty input"
 
 # Test command
-# Model tests, the bench with coverage and mutants, then the flow through
-# global placement with its checks and the early sign-off run.
+# Model tests, the bench with coverage and mutants, the patched design's
+# bench, then the flow through global placement with its checks and the
+# early sign-off run.
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/scutum_attn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco-src
+	signoff run signoff/scutum_attn_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) check-lanes
 	$(MAKE) ci-flow
 
 # Bench at the other LANES value and the stall assertions
 # The short runs repeat at 16 lanes. The stall run must then fail at 8 lanes
 # on a copy of the RTL whose unpacker output register ignores the stall.
-LANES_DIR := build/checks/lanes
+LANES_DIR := $(CHECKS_DIR)/lanes
 .PHONY: check-lanes
 check-lanes:
 	scripts/bench_lanes.sh 16 $(LANES_DIR)/16 "+test=workload +seed=1" "+test=stall +seed=5" \
@@ -487,7 +525,7 @@ clean-flow:
 .PHONY: check-scan check-four-state
 SCAN_ODB ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.odb) $(BUILD_DIR)/7_stitch.odb)
 SCAN_CHAINS ?= $(if $(wildcard $(BUILD_DIR)/6_final.odb),$(BUILD_DIR)/reports/scan_chains.txt,$(BUILD_DIR)/reports/scan_chains_stitched.txt)
-SCAN_DIR := build/checks/scan_shift
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
 check-scan: $(SCAN_ODB)
 	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(SCAN_DIR) --threads $(NUM_CORES)
 	python3 tests/cases/scan_swap.py $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(SCAN_DIR)/swapped.v 3 200 700
@@ -498,7 +536,7 @@ check-scan: $(SCAN_ODB)
 # Four-state reset check
 # The second run must fail, on a copy of the RTL in which the output FIFO's
 # count loses its reset.
-FOUR_STATE_DIR := build/checks/four_state
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 check-four-state:
 	scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl reset_a
 	rm -rf $(FOUR_STATE_DIR)/bad_rtl
@@ -515,7 +553,7 @@ check-four-state:
 # gate has its enable tied high.
 .PHONY: check-stall
 STALL_ODB ?= $(BUILD_DIR)/6_final.odb
-STALL_DIR := build/checks/stall
+STALL_DIR := $(CHECKS_DIR)/stall
 check-stall: $(STALL_ODB)
 	mkdir -p $(STALL_DIR)
 	ODB=$(STALL_ODB) BAD=$(STALL_DIR)/tied.odb $(CHECK) tests/cases/bad_stall.tcl > $(STALL_DIR)/tied_build.log 2>&1
@@ -529,11 +567,37 @@ check-stall: $(STALL_ODB)
 .PHONY: signoff
 # The views come first, since sign-off compares the committed ones with them
 # and its faults read them.
-signoff: gds
+# Release 1.1's block and the ECO block are judged side by side once release
+# 1.1's GDS exists, each branch logging to its own file, and the target fails
+# if either branch does.
+SIGNOFF_LOGS := build/signoff/logs
+signoff: gds eco-src
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$release || { echo "signoff: release 1.1's branch FAILED, see $(SIGNOFF_LOGS)/release.log"; status=1; }; \
+	wait $$eco || { echo "signoff: the ECO branch FAILED, see $(SIGNOFF_LOGS)/eco.log"; status=1; }; \
+	grep -h -E "^(SIGNOFF|own check)" $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/eco.log || true; \
+	exit $$status
+
+.PHONY: signoff-release signoff-eco
+signoff-release: gds
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The ECO branch builds only in ECO_DIR, so that it never runs release
+# 1.1's stage stamps beside the other branch.
+signoff-eco:
+	$(ECO_MAKE) gds
+	$(ECO_MAKE) views
+	status=0; \
+	signoff run signoff/scutum_attn_eco.toml -D flow=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/scutum_attn_eco \
+	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 OWN_CHECKS := checks check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
@@ -544,3 +608,70 @@ own-checks:
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# Release 1.2: the reset order ECO
+# The patched copy of the RTL and tests is made by applying eco/*.patch to a
+# copy of rtl/, tb/, design.json and the four-state check, and the ECO block
+# is built from it in ECO_DIR by a second make with ECO_BLOCK = 1. Release
+# 1.1's block in BUILD_DIR comes first and stays as it is.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/four_state.patch
+ECO_MAKE := $(MAKE) ECO_BLOCK=1 BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)
+$(eval $(call content_stamp,eco_src,$(ECO_PATCHES) eco/design.py $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv)) design.json scripts/four_state.sh scripts/four_state.sv,))
+
+.PHONY: eco-src eco-block eco-views eco-handoff eco-own-checks check-four-state-eco check-bench-same
+eco-src: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(STAMPS)/eco_src.md5
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src/scripts
+	cp -r rtl tb design.json $(ECO_DIR)/src/
+	cp scripts/four_state.sh scripts/four_state.sv $(ECO_DIR)/src/scripts/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/design.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $@
+
+eco-block: gds eco-src
+	$(ECO_MAKE) gds
+
+eco-views: eco-block
+	$(ECO_MAKE) views
+
+eco-handoff:
+	$(ECO_MAKE) handoff
+
+# Own checks on the ECO block
+# The flow checks of placement and synthesis stay with release 1.1's block,
+# which the ECO keeps.
+ECO_OWN_CHECKS := check-scan check-stall clock-tree-report check-liberty check-lef worst-paths picture
+eco-own-checks:
+	status=0; \
+	for target in $(ECO_OWN_CHECKS); do \
+	  $(ECO_MAKE) $$target || { echo "own check $$target of the ECO block FAILED"; status=1; }; \
+	done; \
+	for target in check-four-state-eco check-bench-same; do \
+	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Four-state reset check of the ECO
+# The core-first order must fail on release 1.1's RTL and final netlist, and
+# pass on the patched RTL, from an unknown and from a random start, and on
+# the ECO's final netlist. The ring-first order must still pass on the
+# patched RTL.
+ECO_FOUR_STATE := $(ECO_DIR)/src/scripts/four_state.sh
+ECO_FOUR_STATE_DIR := $(ECO_DIR)/checks/four_state
+check-four-state-eco: eco-src
+	ORDER=core_first $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_core_first reset_a
+	ORDER=core_first START=random SEED=1234 $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_random reset_a
+	ORDER=ring_first $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_ring_first reset_a
+	ORDER=core_first $(ECO_FOUR_STATE) $(ECO_DIR)/6_final.v $(ECO_FOUR_STATE_DIR)/netlist_core_first reset_a
+	mkdir -p $(ECO_FOUR_STATE_DIR)
+	! ORDER=core_first $(ECO_FOUR_STATE) rtl $(ECO_FOUR_STATE_DIR)/release_rtl reset_a > $(ECO_FOUR_STATE_DIR)/release_rtl.log 2>&1
+	grep -E "core first: kv_ready is x" $(ECO_FOUR_STATE_DIR)/release_rtl.log
+	! ORDER=core_first $(ECO_FOUR_STATE) $(BUILD_DIR)/6_final.v $(ECO_FOUR_STATE_DIR)/release_netlist reset_a > $(ECO_FOUR_STATE_DIR)/release_netlist.log 2>&1
+	grep -E "core first: kv_ready is x" $(ECO_FOUR_STATE_DIR)/release_netlist.log
+	@echo "check-four-state-eco: the patched RTL and the ECO netlist passed, and release 1.1's RTL and netlist failed in the core-first order"
+
+# Release 1.1's bench runs on the patched RTL, output for output
+check-bench-same: eco-src
+	scripts/bench_same.sh $(ECO_DIR)/src/rtl $(ECO_DIR)/checks/bench_same

@@ -12,9 +12,11 @@ document gives what happens at each port, and the SCUTUM-ATTN specification
 gives the design.
 
 Every figure taken from a run names that run. These notes describe release
-1.1, whose figures signoff-10 recorded. Figures from the release 1.0 runs
-signoff-7 and signoff-8 are named as such and were not measured again
-where the clock tree cannot change them.
+1.2, the routed block of release 1.1 with one functional ECO (section
+Changes in release 1.2). Its figures come from signoff-12 on the ECO block.
+Figures of release 1.1 from signoff-10, and of release 1.0 from signoff-7
+and signoff-8, are named as such and were not measured again where the ECO
+or the clock tree cannot change them.
 
 Outline and pins
 ----------------
@@ -501,63 +503,67 @@ passes through a macro, because every port is registered at its edge.
 Hand-off views
 --------------
 
-``make views`` (script ``flow/views.tcl``) writes every view of the routed
-block into ``build/flow/views``, and ``make signoff`` builds them too. Each
-corner and mode is written in an OpenROAD session of its own, so a fast view
-carries fast delays only. The committed copies of the LEF and of the four
-Liberty models are in ``handoff/`` (``scutum_attn.lef``,
-``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``,
-``scutum_attn_FF_early.lib``, ``scutum_attn_FF_late.lib``).
+``make eco-views`` (script ``flow/views.tcl``) writes every view of the
+release 1.2 block into ``build/eco/views``, and ``make signoff`` builds them
+too; ``make views`` writes those of release 1.1's block into
+``build/flow/views`` in the same way. Each corner and mode is written in an
+OpenROAD session of its own, so a fast view carries fast delays only. The
+committed copies of the LEF and of the four Liberty models of release 1.2
+are in ``handoff/`` (``scutum_attn.lef``, ``scutum_attn_SS_early.lib``,
+``scutum_attn_SS_late.lib``, ``scutum_attn_FF_early.lib``,
+``scutum_attn_FF_late.lib``), and those of release 1.1 in
+``handoff/release-1.1/``. The table names the files of the release 1.2
+block in ``build/eco/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``build/flow/views``
+     - file in ``build/eco/views``
      - written by
      - corner
      - mode
    * - GDS
      - ``scutum_attn.gds``
-     - ``make views``, a copy of the flow's final GDS
+     - ``make eco-views``, a copy of the ECO's final GDS
      - any
      - any
    * - abstract LEF
      - ``scutum_attn.lef``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - any
      - any
    * - Liberty, early and late
      - ``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - SS
      - ``func``
    * - Liberty, early and late
      - ``scutum_attn_FF_early.lib``, ``scutum_attn_FF_late.lib``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - FF
      - ``func``
    * - gate netlist
      - ``scutum_attn.v``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - any
      - any
    * - SPEF
      - ``scutum_attn_SS.spef``, ``scutum_attn_TT.spef``,
        ``scutum_attn_FF.spef``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - SS, TT, FF
      - any
    * - SDC
      - ``scutum_attn_func.sdc``, ``scutum_attn_shift.sdc``
-     - ``make views``, copies of ``constraints/func.sdc`` and
+     - ``make eco-views``, copies of ``constraints/func.sdc`` and
        ``constraints/shift.sdc``
      - any
      - ``func``, ``shift``
    * - timing reports
      - ``scutum_attn_MODE_setup_CORNER.txt``,
        ``scutum_attn_MODE_hold_CORNER.txt``
-     - ``make views``, ``flow/views.tcl``
+     - ``make eco-views``, ``flow/views.tcl``
      - SS, TT, FF
      - ``func``, ``shift``
 
@@ -692,3 +698,23 @@ What the top must do
   workload on its netlist and SPEF.
 * Treat the SRAM cells of the GDS as abstracts, because the platform has no
   layout for them.
+
+Changes in release 1.2
+----------------------
+
+The boundary of the block is unchanged: the same ports, pin positions and
+LEF abstract (identical to release 1.1's), the same clock pins and the same
+SDC. The Liberty models differ from release 1.1's by fractions of a
+picosecond (insertion delay at SS 278.6 ps against 278.5 ps), because two
+flops joined one clock leaf.
+
+Inside, ``ring_rst_n`` now also drives a two-flip-flop synchronizer in the
+core (``u_config_ring/u_ring_reset_core_sync``) behind its port buffer, and
+while its output is low the core uses the reset value of ``CONTROL`` for
+engine enable and status clear (``u_config_ring/u_control_select``). At
+power-up you may release the two resets in either order, once both have
+been low (section Resets). The two new flops are on scan chain 9, which now
+holds 876 flops, between ``u_core_reset_sync/stage1`` and
+``u_core_reset_sync/q``; use the chain list of the ECO
+(``build/eco/reports/scan_chains.txt``). Every release 1.1 cell keeps its
+place, and 7 cells stand on former fill.

@@ -93,7 +93,8 @@ power (48.66 mW against 48.55 mW). The README lists them with their causes.
 Views
 -----
 
-``handoff/`` holds the abstract LEF, unchanged from release 1.0, and the four
+``handoff/`` (``handoff/release-1.1/`` from release 1.2 on) holds the
+abstract LEF, unchanged from release 1.0, and the four
 Liberty models ``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``,
 ``scutum_attn_FF_early.lib`` and ``scutum_attn_FF_late.lib``, which replace
 the two models of release 1.0. Read the late model with ``read_liberty -max``

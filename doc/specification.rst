@@ -843,11 +843,14 @@ after the pin falls, where the reset value used to arrive through the ring and
 the control synchronizers some three ``ring_clk`` cycles later. The engine
 keeps running through it and takes every transfer.
 
-The synchronizer's two flip-flops are scan flip-flops on the chain nearest to
-them, first stage ahead of the second, so that in functional mode the first
-stage feeds only the second, and both are clocked from the nearest leaf of the
-core clock tree. Release 1.2 adds them and the select to the routed block of
-release 1.1 as an ECO.
+The synchronizer's two flip-flops stand side by side and are clocked from
+the nearest leaf of the core clock tree that no clock gate stops, so that a
+stall cannot freeze them (R20) and the link between them has no skew. They
+are scan flip-flops, linked first stage ahead of the second between the
+nearest two flops of a ``core_clk`` chain below the same branch point
+(R19), so that in functional mode the first stage feeds only the second.
+Release 1.2 adds them and the select to the routed block of release 1.1 as
+an ECO.
 
 Clock tree
 ~~~~~~~~~~

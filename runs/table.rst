@@ -637,6 +637,61 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on 59 of 294 windows)
      - 11,625 cells, 4,377 macros
      - 57.3%
+   * - eco-r16-1
+     - reset order ECO, stopped by its own moved-cell check (fill put back a row off)
+     - 72,794
+     - 208.170 x 138.780
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco-r16-2
+     - reset order ECO, routed after one DRT-1231 retry, stopped in fill
+     - 72,794
+     - 208.170 x 138.780
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (router)
+     - not run
+     - not run
+   * - eco-r16-3
+     - reset order ECO, cells on fill of their width; hold missed at FF
+     - 72,794
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - -12.2 at FF (views)
+     - 0
+     - 0 (router)
+     - 11,626 cells, 4,377 macros
+     - 57.3%
+   * - eco-r16-4
+     - reset order ECO of release 1.2 (signoff-12)
+     - 72,794
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.15 at FF
+     - 0
+     - 0 (router)
+     - 11,626 cells, 4,377 macros
+     - 57.3%
+   * - signoff-12
+     - recording run of the ECO configuration on the ECO block, SIGNOFF PASS
+     - 72,794
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.15 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,626 cells, 4,377 macros
+     - 57.3%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -682,3 +737,9 @@ measures global routing's hold optimism against extraction, which set its
 of the release flow (cts-22, route-13, route-14, eco-17), and
 ``worst-paths.rst`` excerpts its final block. signoff-11 is the release run of
 release 1.1 from a clean checkout of d8185fd.
+
+``eco-r16.rst`` records the reset order ECO of release 1.2, rounds eco-r16-1
+to eco-r16-4, each on the final block of the release 1.1 build. signoff-12
+ran the ECO's configuration with ``--record`` on eco-r16-4's block, and
+``make eco-own-checks`` on it; the figures of release 1.1's configuration
+stay those of signoff-10.

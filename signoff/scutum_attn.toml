@@ -140,13 +140,13 @@ needs = ["$flow/views/scutum_attn.lef"]
 
 # Hand-off views
 [[rebuilt]]
-committed = "handoff/scutum_attn.lef"
+committed = "handoff/release-1.1/scutum_attn.lef"
 built = "$flow/views/scutum_attn.lef"
 
 [[rebuilt]]
-committed = "handoff/scutum_attn_*_early.lib"
+committed = "handoff/release-1.1/scutum_attn_*_early.lib"
 built = "$flow/views/scutum_attn_*_early.lib"
 
 [[rebuilt]]
-committed = "handoff/scutum_attn_*_late.lib"
+committed = "handoff/release-1.1/scutum_attn_*_late.lib"
 built = "$flow/views/scutum_attn_*_late.lib"

@@ -11,69 +11,82 @@ timing reports.
 
 ![Routed block](runs/layout.png)
 
-The routed block of run signoff-10 (release 1.1; cells and signal wires,
-without the supply grid), written by `make picture`, which also draws the
-floorplan below with the macros named and the cells coloured by unit.
+The routed block of release 1.2 (the ECO block of run signoff-12; cells and
+signal wires, without the supply grid), written by `make picture` on the ECO
+block, which also draws the floorplan below with the macros named and the
+cells coloured by unit.
 
 ![Floorplan by unit](runs/floorplan.png)
 
 ## Status
 
-Release 1.1 rebuilds the clock tree of release 1.0 from its causes, with the
-RTL unchanged (`doc/release-1.1.rst`). Its figures come from run signoff-10
-on the build of the release commit's flow: the own checks of `make signoff
-NUM_CORES=8`, all passing, and the sign-off command as that target calls it,
-with `--record`, which gave SIGNOFF PASS (30 checks passed, the rest not
-applicable, all 10 faults passing) and wrote `runs/signoff.csv`. The command
-refuses `--release` together with `--record`, so the two runs are separate. Release 1.1 is commit d8185fd; later commits change documents and
-records only. Its release run signoff-11, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty
-build folder, rebuilt the block from synthesis and gave SIGNOFF PASS (31
-checks passed, frozen, antenna and levels not applicable; record 23 of 23,
-faults 10 of 10, rebuilt 5 of 5), with every own check passing, the same
-pictures and the same clock tree reports as signoff-10. `signoff/pending` is
-empty.
+Release 1.2 (`doc/release-1.2.rst`) is the routed block of release 1.1 with
+one functional ECO: either reset may now be released first at power-up
+(finding R16). The RTL, testbench and four-state check of release 1.1 stay
+as they are, and their changes are the patches in `eco/`, which make applies
+to a copy in `build/eco/src`. `make` builds release 1.1's block in
+`build/flow` as before, and then the ECO block in `build/eco` from its final
+database with `eco/eco.tcl`. The ECO block is judged by its own
+configuration, `signoff/scutum_attn_eco.toml`, with the locked limits, a
+`[frozen]` table on release 1.1's block and the ECO's own targets.
 
-Release 1.0 is commit 9f26775 (`doc/release-1.0.rst`, run signoff-8). It
-stays buildable at that commit: check it out and run `make signoff
-NUM_CORES=8 SIGNOFF_FLAGS=--release` with an empty build folder.
+The figures below come from run signoff-12 on the ECO block that `make
+eco-views` built (round eco-r16-4 in `runs/eco-r16.rst`): the sign-off
+command on the ECO's configuration with `--record`, which gave SIGNOFF PASS
+(31 checks passed; antenna, levels and record not applicable; faults 7 of
+7, rebuilt 5 of 5, goals 7 of 7) and added the ECO's rows to
+`runs/signoff.csv`, and `make eco-own-checks` on that block, all passing.
+Release 1.1's configuration keeps the figures of signoff-10 and its record.
+The release run of release 1.2, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` from a clean checkout, is not yet stated here.
+`signoff/pending` is empty.
+
+Release 1.1 stays buildable: `make flow` or `make signoff-release` in this
+tree builds and judges its block in `build/flow` alone, and its release
+commit d8185fd still builds it as released. Release 1.0 is commit 9f26775
+(`doc/release-1.0.rst`, run signoff-8). Either older release is rebuilt by
+checking out its commit and running `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` with an empty build folder.
 
 The RTL is frozen at commit c777642, the last commit that changed `rtl/` or
-`sim/`, and the testbench and its vectors are locked as released. The outline
+`sim/`, and the testbench and its vectors are locked as released; release
+1.2's changes to them are the patches in `eco/`. The outline
 is final: die 208.170 x 138.780 um (die_area_um2 28,889.8), core 206.010 x
 136.620 um, from 53.98% starting utilization.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +88.9 ps worst slack (release 1.0: +53.1) | signoff-10 |
-| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +5.3 ps at SS, +5.4 ps at TT, +1.15 ps at FF, the same in `func` and `shift` | signoff-10 |
-| clock insertion | at most 300 ps at SS | `core_clk` 278.5 ps at SS, 213.0 ps at TT, 176.4 ps at FF (release 1.0: 343.9, 254.5, 204.2) | signoff-10, `make clock-tree-report` |
-| register skew | at most 45 ps at SS | 45.6 ps at SS (missed by 0.6 ps), 34.1 ps at TT, 28.6 ps at FF (release 1.0: 71.0, 52.6, 46.8) | signoff-10, `make clock-tree-report` |
-| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 13.6, 9.5 and 11.2 ps at SS, TT and FF | signoff-10 |
-| balance cells in series | at most 2 anywhere in the tree | 2 | signoff-10, `make clock-tree-report` |
-| clock-pin slew | 60 ps at TT | 39.9 ps (52.2 ps at SS, 37.4 ps at FF) | signoff-10 |
-| hold delay cells | at most 2,000 `HB` cells | 1,386, of which 46 are balance cells in the clock tree (release 1.0: 4,751) | signoff-10 |
-| power | clock below 4.47 mW and total at most 48.55 mW at TT | clock 4.78 mW and total 48.66 mW (both missed), of which 31.07 mW in the SRAM macros (their own Liberty views) and 1.16 mW leakage | signoff-10 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-10 |
-| port buffers | a buffer at every switching port | passed | signoff-10 |
-| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions pass on all bench runs and fail on an unstalled copy; on the final netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +218.7 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-10 |
-| routing | M1 to M7, no marker, no open or short | passed, 445,683 um of wire, 784,461 vias, 0 router markers | signoff-10 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,322 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-10 |
-| static IR drop | 3% per rail | 1.61% VDD (11.3 mV), 1.56% VSS | signoff-10 |
-| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks | signoff-10 (bench `+test=workload`) |
-| bit-exact outputs | match the reference model | all 11 runs pass on the RTL and on both netlists | signoff-10 (bench, gatesim), `make check-lanes` |
-| equivalence | final netlist equals synthesis and RTL | `equiv`: all 13,220 registers, 76 outputs and 1,043 macro inputs proved equal to the synthesised netlist. `rtl`: 76 outputs and 1,043 macro inputs proved equal to the RTL, 13,222 of 13,315 registers' next states proved, and the command notes that this is not a full proof, because 90 of 40,840 compare points (product bits of the score lanes) rest on 64 random runs of 20,000 cycles with 0 differences. Both with `scan_en` at 0 only | signoff-10 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-10 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-10 |
-| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,786 at 8 lanes after synthesis (89,832 at 16), 77,870 placed cells with fill excluded | synth-2, signoff-10 |
-| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 57.3% after routing | signoff-10 |
-| SLVT share | at most 32% of cells | 8.2% after synthesis | `make checks` in signoff-10 |
-| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the final netlist | `make check-scan` in signoff-10 |
-| four-state reset | no control output unknown after reset | passed, both resets and each alone | `make check-four-state` in signoff-10 |
-| hand-off views | LEF, and early and late Liberty at SS and FF, match the block | the committed views equal the rebuilt ones (`rebuilt`, 5 of 5); `make check-liberty` (early and late arcs) and `make check-lef` pass | signoff-10 |
+| setup at SS | 1,176 ps, extracted, 5% OCV, 35 ps uncertainty | +88.9 ps worst slack (release 1.1: +88.9) | signoff-12 |
+| hold | met at SS, TT and FF in both modes, 8 ps uncertainty | +6.0 ps at SS, +5.3 ps at TT, +1.15 ps at FF, the same in `func` and `shift` (release 1.1: +5.3, +5.4, +1.15) | signoff-12 |
+| clock insertion | at most 300 ps at SS | `core_clk` 278.6 ps at SS, 213.0 ps at TT, 176.4 ps at FF (release 1.1: 278.5, 213.0, 176.4) | signoff-12, `make clock-tree-report` on the ECO block |
+| register skew | at most 45 ps at SS | 45.6 ps at SS (missed by 0.6 ps), 34.1 ps at TT, 28.7 ps at FF (release 1.1: 45.6, 34.1, 28.6) | signoff-12, `make clock-tree-report` on the ECO block |
+| port registers | within 5% of the period (58.8 ps) of the mean clock arrival | 13.6, 9.5 and 11.2 ps at SS, TT and FF | signoff-12 |
+| balance cells in series | at most 2 anywhere in the tree | 2; the ECO adds no clock cell | signoff-10, `frozen` in signoff-12 |
+| clock-pin slew | 60 ps at TT | 40.0 ps | signoff-12 |
+| hold delay cells | at most 2,000 `HB` cells | 1,386, of which 46 are balance cells in the clock tree; the ECO adds none | signoff-10, signoff-12 |
+| power | clock below 4.47 mW and total at most 48.55 mW at TT | clock 4.78 mW and total 48.66 mW (both missed, as in release 1.1), of which 31.07 mW in the SRAM macros (their own Liberty views) and 1.16 mW leakage | signoff-12 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over at SS, TT and FF in both modes | signoff-12 |
+| port buffers | a buffer at every switching port | passed | signoff-12 |
+| global stall | reaches every pipeline register and clock-gate enable in the next cycle | stall-hold assertions pass on all bench runs and fail on an unstalled copy; on the ECO's netlist 9 stall registers, all 56 pipeline gate enables in their one-cycle fan-out, worst setup from them +218.7 ps at SS | `make check-lanes` in CI, `make check-stall` in signoff-12 |
+| routing | M1 to M7, no marker, no open or short | passed, 445,866 um of wire, 784,624 vias, 0 router markers | signoff-12 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | DRC passed on the 59 of 294 windows that the command sampled (29,331 markers in 17 rules that stock blocks also break, not judged); LVS passed by tracing metal to the cells' pins | signoff-12 |
+| static IR drop | 3% per rail | 1.61% VDD (11.3 mV), 1.56% VSS | signoff-12 |
+| throughput | every block 128 x 16/LANES = 256 cycles when neither side stalls | `block_cycles_over` 0 over 154 measured blocks | signoff-12 (bench `+test=workload`) |
+| bit-exact outputs | match the reference model | all 12 runs of the patched bench pass on the patched RTL and on both netlists; the 11 runs of release 1.1's bench give the same output line for line (Verilator's own report lines aside) on release 1.1's and the patched RTL | signoff-12 (bench, gatesim), `make check-bench-same` |
+| equivalence | final netlist equals synthesis and RTL | `equiv`: every register, output and macro input of the ECO's netlist proved equal to the patched netlist. `rtl`: proved equal to the patched RTL but for 90 of 40,846 compare points (product bits of the score lanes), which rest on random runs with 0 differences, as the command notes. Both with `scan_en` at 0 only | signoff-12 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | signoff-12 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 caught | signoff-12 |
+| cells | about 50,000; lanes 8 to 16 after trial synthesis | 72,794 at 8 lanes after synthesis of the patched RTL (89,832 at 16 for release 1.1), 77,877 placed cells with fill excluded | synth-2, signoff-12 |
+| die area | at most 28,890 um2 | 28,889.8 um2, 53.98% at the floorplan, 57.3% after routing | signoff-12 |
+| SLVT share | at most 32% of cells | 8.2% after synthesis of release 1.1; the ECO's 7 cells are LVT | `make checks` in signoff-10 |
+| scan | 16 chains, 15 core and 1 ring | all 16 flushed on the ECO's netlist, chain 9 with the two new flops (876) | `make check-scan` on the ECO block |
+| four-state reset | no control output unknown after reset | ring-first order passes on release 1.1's RTL; core-first order fails on release 1.1's RTL and final netlist (`kv_ready is x`) and passes on the patched RTL, from an unknown and a random start, and on the ECO's netlist | `make check-four-state`, `make check-four-state-eco` on the ECO block |
+| hand-off views | LEF, and early and late Liberty at SS and FF, match the block | the committed views in `handoff/` equal the ECO block's rebuilt ones (`rebuilt`, 5 of 5); `make check-liberty` and `make check-lef` pass on them; the LEF is unchanged from release 1.1 | signoff-12 |
+| the ECO's own targets | cells added no more than the changed cones (7); no start cell moved or removed, fill aside; nets rerouted no more than the changed nets, with every other one traced (18) | 7 cells added on 38 fill cells, 0 moved, 0 removed, 18 nets rerouted (13 changed, 1 taken up for pin access, 4 neighbours over the new flops); the ECO block from synthesis to GDS in 22 min, against 66 min for release 1.1's flow (signoff-11) | signoff-12 (`frozen`, `goals`), `runs/eco-r16.rst` |
 
-The stage runs are cts-22, route-13, route-14 and eco-17 (`runs/cts-13.rst`,
-`runs/table.rst`). Timing rests on the SRAM macros' typical-only view, so
+The stage runs of release 1.1's block are cts-22, route-13, route-14 and
+eco-17 (`runs/cts-13.rst`, `runs/table.rst`), and the ECO is round eco-r16-4
+(`runs/eco-r16.rst`). Timing rests on the SRAM macros' typical-only view, so
 every slack figure through them is an estimate, and so are the power and
 IR-drop figures.
 
@@ -103,15 +116,40 @@ against extraction at FF near the margin (`runs/route-estimate.rst`, `make
 hold-estimate`), in place of 15 ps, and inserted 511 delay cells against
 1,645. The ECO stage found nothing to repair.
 
+## The reset order ECO
+
+The patched RTL adds a two-flip-flop synchronizer of `ring_rst_n` in the
+core and a select that uses the reset value of `CONTROL` while that pin is
+low (specification, Clocks, resets and crossings). Synthesis keeps the
+hierarchy, so the patched netlist differs from release 1.1's only in
+`u_config_ring`. `eco/cone.py` compares the connections of both netlists and
+finds 7 new cells (the buffer that drives only a kept wire is swept) and 4
+pins of start cells that move to the select. `eco/eco.tcl` copies them into
+release 1.1's final database with every start cell locked: each new cell is
+placed on a run of fill cells of exactly its width near the cells it
+connects to, the two flops side by side on the core clock leaf nearest to
+them, ahead of every clock gate, and linked into the scan chain between the
+nearest two flops of their branch point; `engine_enable` and `status_clear`
+keep their wires and get the select as driver. Detailed routing then routes
+the 13 changed nets, and the wires that it only rewrote are given back from
+the start database. A database is saved after each step (`1_insert`,
+`2_place`, `3_route`, `6_final`). `runs/eco-r16.rst` records the four rounds,
+the failed ones too.
+
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
-| `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the ECO stage and GDS into `build/flow`; a stage reruns only when the content of its inputs changes |
-| `make signoff` | rebuilds the block to GDS and its views, runs `signoff run signoff/scutum_attn.toml` (with `SIGNOFF_FLAGS`, such as `--release` or `--record`) and every own check, and fails if any fails |
+| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the patched design's `lock,design,bench` with the ECO's configuration, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
+| `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the timing ECO stage and GDS of release 1.1's block into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make signoff` | builds release 1.1's block to GDS, then judges it (`make signoff-release`: views, `signoff run signoff/scutum_attn.toml`, every own check) beside the ECO block (`make signoff-eco`: the ECO, its views, `signoff run signoff/scutum_attn_eco.toml`, `make eco-own-checks`), each branch logging to `build/signoff/logs`; `SIGNOFF_FLAGS` (such as `--release`) goes to both runs of the command, and the target fails if any check fails. Record with `--record` one configuration at a time, since both write `runs/signoff.csv` |
+| `make eco-src` | applies `eco/*.patch` to a copy of `rtl/`, `tb/`, `design.json` and the four-state check in `build/eco/src`, and writes `build/eco/design.json` |
+| `make eco-block`, `make eco-views`, `make eco-handoff` | the ECO block in `build/eco` from release 1.1's final block, its views, and the copy of its LEF and Liberty views into `handoff/` |
+| `make eco-own-checks` | the scan, stall, clock tree, Liberty, LEF, worst-path and picture targets on the ECO block, `make check-four-state-eco` and `make check-bench-same` |
+| `make check-four-state-eco` | the four-state check in the core-first order, which must fail on release 1.1's RTL and final netlist and pass on the patched RTL (from an unknown and a random start) and the ECO's netlist |
+| `make check-bench-same` | release 1.1's bench runs on release 1.1's and the patched RTL, which must give the same output |
 | `make views` | GDS, LEF, early and late Liberty (SS, FF), netlist, SPEF (SS, TT, FF), SDC and timing reports of the routed block in `build/flow/views` |
-| `make handoff` | copies the built LEF and Liberty views into `handoff/` |
+| `make handoff` | copies release 1.1's built LEF and Liberty views into `handoff/release-1.1/` |
 | `make check-liberty`, `make check-lef` | the early and late Liberty models against flat minimum and maximum timing at SS and FF, and the LEF against the pin plan and feed points, each also on an altered copy that must fail |
 | `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check and the global stall check, each also on a bad input that must fail |
 | `make clock-tree-report` | insertion delay by stage, skew and port-register spread of the routed, extracted tree at SS, TT and FF, and a slowed copy that must fail |
@@ -139,8 +177,11 @@ reads in place. Python 3 with pytest runs the model tests.
 - `doc/interface.rst`: ports, ring registers and the outcome of every transfer
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration, with the hand-off list
-- `doc/release-1.0.rst`, `doc/release-1.1.rst`: the release notes
-- `handoff/`: the committed LEF and Liberty views
+- `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst`: the
+  release notes
+- `handoff/`: the committed LEF and Liberty views of release 1.2, and
+  `handoff/release-1.1/` those of release 1.1
+- `eco/`: the patches of release 1.2 and the scripts of its ECO
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## Open items
@@ -184,8 +225,23 @@ reads in place. Python 3 with pytest runs the model tests.
   2^22 to an accumulator 128 times, which is 0 modulo 2^23; 27 and 94 only
   after a core reset shorter than four cycles, against the specified minimum
   of eight. No test catches them.
-- At power-up, `core_rst_n` must not be released before `ring_rst_n`, or the
-  engine enable is unknown for about 12 cycles in four-state simulation
-  (R16).
+- Both resets must still be low at power-up before `core_rst_n` is
+  released: a `ring_rst_n` first asserted after the core has left reset
+  leaves `kv_ready` and `query_ready` unknown until it falls (R18), since
+  nothing in the core can know `CONTROL` before the ring has been reset.
+- The detailed router stops with DRT-1231 on a pin of `net20240`, a scan
+  enable net far from the ECO, on every run from release 1.1's block, even
+  with nothing changed; the ECO takes that net's wire off and routes again.
+  Why the router finds no access point there was not traced.
+- The detailed router rewrites the wire of every net with a non-default rule
+  without their taper; the ECO gives those wires back from the start
+  database when their paths are unchanged. The target of nets rerouted (18)
+  was set after the rounds that measured it, not before the first.
+- The `reset_order` bench run fails on release 1.1's RTL and on four
+  mutants of the patched RTL, but each of them fails before its phase sweep
+  of the ring reset, so the sweep has not been shown to catch a fault on its
+  own. The four-state check's random start does not catch a missing reset
+  (the output FIFO count empties before the reset); its unknown start does.
+  The four-state check's netlist mode does not check `scan_out`.
 - The SRAM macros have a typical view only, so every figure through them is
   an estimate.
