@@ -45,7 +45,13 @@ from the final block of the release 1.1 build (round eco-r16-4 in
 ``--record``, which gave SIGNOFF PASS (31 checks passed; antenna, levels and
 record not applicable; faults 7 of 7, rebuilt 5 of 5, goals 7 of 7), and
 ``make eco-own-checks``, all passing. Release 1.1's configuration keeps the
-figures of signoff-10.
+figures of signoff-10. The release commit is 88750ec. Its release run
+signoff-13, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
+checkout of that commit with an empty build folder, rebuilt release 1.1's
+block (its DEF equal to signoff-11's) and the ECO block (its DEF equal to
+signoff-12's) in 121 minutes and gave SIGNOFF PASS for both configurations
+(release 1.1's: 31 checks passed; the ECO's: 32 passed, with frozen, goals,
+record, faults and rebuilt all passing), with every own check passing.
 
 .. list-table::
    :header-rows: 1

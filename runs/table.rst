@@ -692,6 +692,17 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on the sampled windows)
      - 11,626 cells, 4,377 macros
      - 57.3%
+   * - signoff-13
+     - release run of release 1.2 at 88750ec from a clean checkout, SIGNOFF PASS for both configurations
+     - 72,794
+     - 208.170 x 138.780
+     - 88.9
+     - 0
+     - +1.15 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,626 cells, 4,377 macros
+     - 57.3%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -742,4 +753,5 @@ release 1.1 from a clean checkout of d8185fd.
 to eco-r16-4, each on the final block of the release 1.1 build. signoff-12
 ran the ECO's configuration with ``--record`` on eco-r16-4's block, and
 ``make eco-own-checks`` on it; the figures of release 1.1's configuration
-stay those of signoff-10.
+stay those of signoff-10. signoff-13 is the release run of release 1.2 from a
+clean checkout of 88750ec, which judges both blocks.

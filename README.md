@@ -37,9 +37,16 @@ command on the ECO's configuration with `--record`, which gave SIGNOFF PASS
 7, rebuilt 5 of 5, goals 7 of 7) and added the ECO's rows to
 `runs/signoff.csv`, and `make eco-own-checks` on that block, all passing.
 Release 1.1's configuration keeps the figures of signoff-10 and its record.
-The release run of release 1.2, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` from a clean checkout, is not yet stated here.
-`signoff/pending` is empty.
+Release 1.2 is commit 88750ec; later commits change documents and records
+only. Its release run signoff-13, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty
+build folder, rebuilt release 1.1's block from synthesis (its DEF equal to
+signoff-11's) and the ECO block from it (its DEF equal to signoff-12's) in
+121 minutes, and gave SIGNOFF PASS for both configurations: release 1.1's
+with 31 checks passed (record 23 of 23, faults 10 of 10, rebuilt 5 of 5) and
+the ECO's with 32 passed (frozen 7 of 7, goals 7 of 7, record 23 of 23,
+faults 7 of 7, rebuilt 5 of 5), with every own check of both blocks passing
+and the pictures unchanged. `signoff/pending` is empty.
 
 Release 1.1 stays buildable: `make flow` or `make signoff-release` in this
 tree builds and judges its block in `build/flow` alone, and its release
