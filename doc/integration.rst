@@ -689,7 +689,7 @@ What the top must do
 * Run both clocks during reset, hold each reset for its minimum length, and
   at power-up apply both resets before ``core_rst_n`` is released.
 * Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
-  with the chain list of the flow.
+  with the ECO's chain list (``build/eco/reports/scan_chains.txt``).
 * Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.
 * Run M8 straps over the block at the assumed positions, feed every M7
   crossing, and keep the drop in your grid within your share of the chip's
