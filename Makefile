@@ -9,21 +9,9 @@ export FLOW_DIR := flow
 export NUM_CORES ?= 8
 export CORNERS ?= SS
 export RTL_FILES ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv))
-# ECO_BLOCK = 1 builds the release 1.2 ECO block in BUILD_DIR from the final
-# block in ECO_START, with the patched sources in BUILD_DIR/src
-ECO_BLOCK ?= 0
-ECO_DIR ?= build/eco
-ifeq ($(ECO_BLOCK),1)
-ECO_START ?= build/flow
-RTL_FILES := $(sort $(wildcard $(BUILD_DIR)/src/rtl/lib/*.sv)) $(sort $(wildcard $(BUILD_DIR)/src/rtl/*.sv))
-CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_DIR := build/checks
 HANDOFF_DIR := handoff
 PICTURE_DIR := runs
-else
-CHECKS_DIR := build/checks
-HANDOFF_DIR := handoff/release-1.1
-PICTURE_DIR := $(BUILD_DIR)/pictures
-endif
 export GLOBAL_PLACE_TIMING ?= 1
 export PYTHON_EXE ?= python3
 # LANES for a trial synthesis; empty builds the RTL default
@@ -142,27 +130,8 @@ $(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/9_global_route.odb $(STAMPS)/route.md5 |
 # Timing repair on the routed block, with incremental routing of the nets
 # that it touched. ECO_REPAIR = 0 copies the routed block unchanged.
 ECO_REPAIR ?= 1
-ifneq ($(ECO_BLOCK),1)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/10_route.odb $(STAMPS)/eco.md5 | $(LOGS)
 	ECO_REPAIR=$(ECO_REPAIR) $(BOTH_CORNERS) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
-else
-
-# Functional ECO block
-# The changed cones come from the connections of the released and the
-# patched synthesized netlists, and the ECO script copies them into release
-# 1.1's final block.
-$(eval $(call content_stamp,eco_block,eco/eco.tcl eco/connections.tcl eco/cone.py flow/setup.tcl flow/platform.tcl,))
-$(BUILD_DIR)/cone/patch.tsv: $(ECO_START)/1_synth.v $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_block.md5 | $(LOGS)
-	mkdir -p $(BUILD_DIR)/cone
-	NETLIST=$(ECO_START)/1_synth.v OUT=$(BUILD_DIR)/cone/start.tsv BUILD_DIR=$(BUILD_DIR)/cone \
-	  $(CHECK) eco/connections.tcl > $(LOGS)/eco_connections_start.log 2>&1
-	NETLIST=$(BUILD_DIR)/1_synth.v OUT=$(BUILD_DIR)/cone/patched.tsv BUILD_DIR=$(BUILD_DIR)/cone \
-	  $(CHECK) eco/connections.tcl > $(LOGS)/eco_connections_patched.log 2>&1
-	python3 eco/cone.py $(BUILD_DIR)/cone/start.tsv $(BUILD_DIR)/cone/patched.tsv --out $@
-
-$(BUILD_DIR)/6_final.odb: $(ECO_START)/6_final.odb $(BUILD_DIR)/cone/patch.tsv $(STAMPS)/eco_block.md5 | $(LOGS)
-	START_DIR=$(ECO_START) PATCH=$(BUILD_DIR)/cone/patch.tsv $(ROUTE_OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco_block.log
-endif
 
 # ECO stage on planted faults
 # Copies of the routed block get a setup miss and a hold miss, which the stage
@@ -480,8 +449,6 @@ check-scripts: $(PLACED) | $(LOGS)
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/scutum_attn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) eco-src
-	signoff run signoff/scutum_attn_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 	$(MAKE) check-lanes
 	$(MAKE) ci-flow
 
@@ -534,18 +501,32 @@ check-scan: $(SCAN_ODB)
 	@echo "check-scan: every chain shifted, and the swapped chain failed"
 
 # Four-state reset check
-# The second run must fail, on a copy of the RTL in which the output FIFO's
-# count loses its reset.
+# Both release orders on the RTL, from an unknown and from a random start,
+# and on the final netlist once it exists. Two runs must then fail: the
+# ring-first order on a copy of the RTL in which the output FIFO's count
+# loses its reset, and the core-first order on a copy whose CONTROL select
+# ignores the ring reset.
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+FOUR_STATE_NETLIST := $(wildcard $(BUILD_DIR)/6_final.v)
 check-four-state:
-	scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl reset_a
+	for order in ring_first core_first; do \
+	  ORDER=$$order scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl_$$order reset_a; \
+	  ORDER=$$order START=random SEED=1234 scripts/four_state.sh rtl $(FOUR_STATE_DIR)/rtl_random_$$order reset_a; \
+	  $(if $(FOUR_STATE_NETLIST),ORDER=$$order scripts/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/netlist_$$order reset_a;) \
+	done
 	rm -rf $(FOUR_STATE_DIR)/bad_rtl
 	cp -r rtl $(FOUR_STATE_DIR)/bad_rtl
 	sed -i "s/      count <= 4'd0;/      count <= count;/" $(FOUR_STATE_DIR)/bad_rtl/output_fifo.sv
 	! cmp -s rtl/output_fifo.sv $(FOUR_STATE_DIR)/bad_rtl/output_fifo.sv
 	! scripts/four_state.sh $(FOUR_STATE_DIR)/bad_rtl $(FOUR_STATE_DIR)/bad reset_a > $(FOUR_STATE_DIR)/bad.log 2>&1
 	grep "out_valid is x" $(FOUR_STATE_DIR)/bad.log
-	@echo "check-four-state: the RTL passed, and the copy without the FIFO count reset failed"
+	rm -rf $(FOUR_STATE_DIR)/unselected_rtl
+	cp -r rtl $(FOUR_STATE_DIR)/unselected_rtl
+	sed -i "s/assign control = ring_running ? control_sync : 2.b01;/assign control = control_sync;/" $(FOUR_STATE_DIR)/unselected_rtl/lib/control_select.sv
+	! cmp -s rtl/lib/control_select.sv $(FOUR_STATE_DIR)/unselected_rtl/lib/control_select.sv
+	! ORDER=core_first scripts/four_state.sh $(FOUR_STATE_DIR)/unselected_rtl $(FOUR_STATE_DIR)/unselected reset_a > $(FOUR_STATE_DIR)/unselected.log 2>&1
+	grep "core first: kv_ready is x" $(FOUR_STATE_DIR)/unselected.log
+	@echo "check-four-state: both orders passed$(if $(FOUR_STATE_NETLIST), on the RTL and the final netlist, on the RTL only), and both faulty copies failed"
 
 # Global stall check
 # Every pipeline clock gate must follow its unit's stall register. The first
@@ -566,38 +547,13 @@ check-stall: $(STALL_ODB)
 # check, and fails at the end if any of them failed.
 .PHONY: signoff
 # The views come first, since sign-off compares the committed ones with them
-# and its faults read them.
-# Release 1.1's block and the ECO block are judged side by side once release
-# 1.1's GDS exists, each branch logging to its own file, and the target fails
-# if either branch does.
-SIGNOFF_LOGS := build/signoff/logs
-signoff: gds eco-src
-	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	$(MAKE) signoff-eco > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	status=0; \
-	wait $$release || { echo "signoff: release 1.1's branch FAILED, see $(SIGNOFF_LOGS)/release.log"; status=1; }; \
-	wait $$eco || { echo "signoff: the ECO branch FAILED, see $(SIGNOFF_LOGS)/eco.log"; status=1; }; \
-	grep -h -E "^(SIGNOFF|own check)" $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/eco.log || true; \
-	exit $$status
-
-.PHONY: signoff-release signoff-eco
-signoff-release: gds
+# and its faults read them. The target fails at the end if the sign-off
+# command or any own check failed.
+signoff: gds
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/scutum_attn.toml -D flow=$(BUILD_DIR) --out build/signoff/scutum_attn -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	exit $$status
-
-# The ECO branch builds only in ECO_DIR, so that it never runs release
-# 1.1's stage stamps beside the other branch.
-signoff-eco:
-	$(ECO_MAKE) gds
-	$(ECO_MAKE) views
-	status=0; \
-	signoff run signoff/scutum_attn_eco.toml -D flow=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/scutum_attn_eco \
-	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 OWN_CHECKS := checks check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
@@ -608,70 +564,3 @@ own-checks:
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
-
-# Release 1.2: the reset order ECO
-# The patched copy of the RTL and tests is made by applying eco/*.patch to a
-# copy of rtl/, tb/, design.json and the four-state check, and the ECO block
-# is built from it in ECO_DIR by a second make with ECO_BLOCK = 1. Release
-# 1.1's block in BUILD_DIR comes first and stays as it is.
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/four_state.patch
-ECO_MAKE := $(MAKE) ECO_BLOCK=1 BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)
-$(eval $(call content_stamp,eco_src,$(ECO_PATCHES) eco/design.py $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/*.sv)) design.json scripts/four_state.sh scripts/four_state.sv,))
-
-.PHONY: eco-src eco-block eco-views eco-handoff eco-own-checks check-four-state-eco check-bench-same
-eco-src: $(ECO_DIR)/design.json
-$(ECO_DIR)/design.json: $(STAMPS)/eco_src.md5
-	rm -rf $(ECO_DIR)/src
-	mkdir -p $(ECO_DIR)/src/scripts
-	cp -r rtl tb design.json $(ECO_DIR)/src/
-	cp scripts/four_state.sh scripts/four_state.sv $(ECO_DIR)/src/scripts/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(ECO_DIR)/src < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	python3 eco/design.py $(ECO_DIR)/src/design.json $(ECO_DIR)/src $@
-
-eco-block: gds eco-src
-	$(ECO_MAKE) gds
-
-eco-views: eco-block
-	$(ECO_MAKE) views
-
-eco-handoff:
-	$(ECO_MAKE) handoff
-
-# Own checks on the ECO block
-# The flow checks of placement and synthesis stay with release 1.1's block,
-# which the ECO keeps.
-ECO_OWN_CHECKS := check-scan check-stall clock-tree-report check-liberty check-lef worst-paths picture
-eco-own-checks:
-	status=0; \
-	for target in $(ECO_OWN_CHECKS); do \
-	  $(ECO_MAKE) $$target || { echo "own check $$target of the ECO block FAILED"; status=1; }; \
-	done; \
-	for target in check-four-state-eco check-bench-same; do \
-	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
-	done; \
-	exit $$status
-
-# Four-state reset check of the ECO
-# The core-first order must fail on release 1.1's RTL and final netlist, and
-# pass on the patched RTL, from an unknown and from a random start, and on
-# the ECO's final netlist. The ring-first order must still pass on the
-# patched RTL.
-ECO_FOUR_STATE := $(ECO_DIR)/src/scripts/four_state.sh
-ECO_FOUR_STATE_DIR := $(ECO_DIR)/checks/four_state
-check-four-state-eco: eco-src
-	ORDER=core_first $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_core_first reset_a
-	ORDER=core_first START=random SEED=1234 $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_random reset_a
-	ORDER=ring_first $(ECO_FOUR_STATE) $(ECO_DIR)/src/rtl $(ECO_FOUR_STATE_DIR)/rtl_ring_first reset_a
-	ORDER=core_first $(ECO_FOUR_STATE) $(ECO_DIR)/6_final.v $(ECO_FOUR_STATE_DIR)/netlist_core_first reset_a
-	mkdir -p $(ECO_FOUR_STATE_DIR)
-	! ORDER=core_first $(ECO_FOUR_STATE) rtl $(ECO_FOUR_STATE_DIR)/release_rtl reset_a > $(ECO_FOUR_STATE_DIR)/release_rtl.log 2>&1
-	grep -E "core first: kv_ready is x" $(ECO_FOUR_STATE_DIR)/release_rtl.log
-	! ORDER=core_first $(ECO_FOUR_STATE) $(BUILD_DIR)/6_final.v $(ECO_FOUR_STATE_DIR)/release_netlist reset_a > $(ECO_FOUR_STATE_DIR)/release_netlist.log 2>&1
-	grep -E "core first: kv_ready is x" $(ECO_FOUR_STATE_DIR)/release_netlist.log
-	@echo "check-four-state-eco: the patched RTL and the ECO netlist passed, and release 1.1's RTL and netlist failed in the core-first order"
-
-# Release 1.1's bench runs on the patched RTL, output for output
-check-bench-same: eco-src
-	scripts/bench_same.sh $(ECO_DIR)/src/rtl $(ECO_DIR)/checks/bench_same

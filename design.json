@@ -2,6 +2,7 @@
   "top": "scutum_attn",
   "files": [
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/control_select.sv",
     "rtl/lib/fp32_add.sv",
     "rtl/lib/fp32_mul.sv",
     "rtl/lib/sram_accumulator.sv",
@@ -90,6 +91,7 @@
       "+test=reset_core +seed=8",
       "+test=reset_ring +seed=9",
       "+test=reset_min +seed=10",
+      "+test=reset_order +seed=12",
       "+test=ring +seed=11"
     ]
   },

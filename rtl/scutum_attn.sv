@@ -438,6 +438,7 @@ module scutum_attn #(
     .scan_en        (scan_en),
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
+    .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

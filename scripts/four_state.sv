@@ -1,6 +1,32 @@
 // Four-state reset bench
 `timescale 1ns/1ps
 
+// Random start values
+// Each storage bit gets a hash of the seed and its own path, so that every
+// instance of a cell or macro model starts differently but repeatably.
+package four_state_random;
+
+  function automatic bit enabled();
+    return $test$plusargs("seed=");
+  endfunction
+
+  function automatic logic [31:0] draw(input string path, input int index);
+    logic [31:0] seed;
+    logic [31:0] hash;
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    hash = 32'h811c9dc5;
+    for (int i = 0; i < path.len(); i++) begin
+      hash = (hash ^ path[i]) * 32'h01000193;
+    end
+    hash = hash ^ seed ^ (index * 32'h9e3779b9);
+    hash = (hash ^ (hash >> 16)) * 32'h7feb352d;
+    hash = (hash ^ (hash >> 15)) * 32'h846ca68b;
+    return hash ^ (hash >> 16);
+  endfunction
+
+endpackage
+
 module four_state_tb;
 
   localparam real CORE_HALF = 0.588;
@@ -17,6 +43,7 @@ module four_state_tb;
   localparam int IDLE_CYCLES = 400;
   localparam int ALONE_CYCLES = 200;
   localparam int HEAD_BEATS = 32;
+  localparam int CORE_FIRST_MARGIN = 4;
   localparam int ERROR_LIMIT = 20;
   localparam int TRAFFIC_LIMIT = 20000;
   localparam int BEAT_DEPTH = 4096;
@@ -114,6 +141,10 @@ module four_state_tb;
   end
 
   // Check the core outputs in the middle of every cycle
+  // In a netlist scan_out is the last flip-flop of each chain, which in
+  // functional mode can hold data without a reset, so it is not checked there.
+  logic netlist = $test$plusargs("netlist");
+  logic traffic = 1'b0;
   int core_checks = 0;
   int ring_checks = 0;
 
@@ -129,7 +160,7 @@ module four_state_tb;
       if ($isunknown(out_valid)) begin
         fail($sformatf("out_valid is %b in core cycle %0d", out_valid, core_cycle));
       end
-      if ($isunknown(scan_out)) begin
+      if (!netlist && $isunknown(scan_out)) begin
         fail($sformatf("scan_out is %h in core cycle %0d", scan_out, core_cycle));
       end
       if (out_valid === 1'b1 && $isunknown(out_data)) begin
@@ -137,6 +168,11 @@ module four_state_tb;
       end
       if (core_low_edges >= CORE_KNOWN_AFTER && (kv_ready !== 1'b0 || query_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail($sformatf("ports not idle in core reset: kv_ready %b query_ready %b out_valid %b", kv_ready, query_ready, out_valid));
+      end
+      // Expect no output before the traffic starts
+      // This catches state that a reset left behind from a random start.
+      if (!traffic && out_valid === 1'b1) begin
+        fail($sformatf("out_valid is high with no traffic in core cycle %0d", core_cycle));
       end
     end
   end
@@ -225,7 +261,6 @@ module four_state_tb;
   endtask
 
   // Traffic
-  logic traffic = 1'b0;
   int beat_index = 0;
   int word_index = 0;
   int out_index = 0;
@@ -257,36 +292,81 @@ module four_state_tb;
   end
 
   // Sequence
+  string order;
+  int seed;
+  logic seed_given;
   int core_from;
   int ring_from;
   int waited;
+  realtime core_release;
+  realtime ring_release;
 
   initial begin
-    $display("four-state check of scutum_attn from an unknown start");
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "ring_first";
+    end
+    if (order != "ring_first" && order != "core_first") begin
+      $display("FOUR-STATE FAIL: unknown +order=%0s", order);
+      $fatal(1);
+    end
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (seed_given) begin
+      $display("four-state check of scutum_attn from a random start, seed %0d, %0s", seed, order);
+    end else begin
+      $display("four-state check of scutum_attn from an unknown start, %0s", order);
+    end
     load_case();
     if (errors != 0) begin
       $display("FOUR-STATE FAIL: the case files cannot be read");
       $fatal(1);
     end
 
-    // Run a few cycles with every flip-flop unknown
+    // Run a few cycles from the power-up state
+    // A random start leaves no flip-flop unknown, so the ports must be known
+    // before any reset.
     repeat (20) @(posedge core_clk);
+    if (seed_given && ($isunknown(kv_ready) || $isunknown(query_ready) || $isunknown(out_valid) || $isunknown(ring_out_valid))) begin
+      fail($sformatf("ports unknown before reset from a random start: kv_ready %b query_ready %b out_valid %b ring_out_valid %b",
+        kv_ready, query_ready, out_valid, ring_out_valid));
+    end
 
-    // Reset both domains, the ring first
-    // The core pulse ends before the ring pulse, and CONTROL is already reset
-    // by then, so engine enable is known in the core at its release.
-    phase = "both resets";
+    phase = order == "core_first" ? "both resets, core first" : "both resets, ring first";
     core_from = core_checks;
     ring_from = ring_checks;
-    $display("%0s: core_rst_n low for %0d core cycles inside ring_rst_n low for %0d ring cycles", phase, CORE_RESET_LENGTH, RING_RESET_LENGTH);
-    fork
-      pulse_ring_reset();
-      begin
-        @(negedge ring_clk);
-        repeat (RING_RESET_LENGTH - 1) @(posedge ring_clk);
-        pulse_core_reset();
+    if (order == "core_first") begin
+      // Reset both domains together and release the core first
+      // Both pins fall within one core cycle. The core pin rises after its
+      // minimum length, long before the ring pin.
+      $display("%0s: core_rst_n low for %0d core cycles and ring_rst_n low for %0d ring cycles, falling together", phase, CORE_RESET_LENGTH, RING_RESET_LENGTH);
+      fork
+        begin
+          pulse_ring_reset();
+          ring_release = $realtime;
+        end
+        begin
+          @(negedge ring_clk);
+          pulse_core_reset();
+          core_release = $realtime;
+        end
+      join
+      $display("%0s: core_rst_n rose at %0.3f ns, ring_rst_n at %0.3f ns", phase, core_release, ring_release);
+      if (ring_release - core_release < CORE_FIRST_MARGIN * 2 * CORE_HALF) begin
+        fail("core_rst_n did not rise ahead of ring_rst_n");
       end
-    join
+    end else begin
+      // Reset both domains, the ring first
+      // The core pulse ends before the ring pulse, and CONTROL is already reset
+      // by then, so engine enable is known in the core at its release.
+      $display("%0s: core_rst_n low for %0d core cycles inside ring_rst_n low for %0d ring cycles", phase, CORE_RESET_LENGTH, RING_RESET_LENGTH);
+      fork
+        pulse_ring_reset();
+        begin
+          @(negedge ring_clk);
+          repeat (RING_RESET_LENGTH - 1) @(posedge ring_clk);
+          pulse_core_reset();
+        end
+      join
+    end
     repeat (IDLE_CYCLES) @(posedge core_clk);
     report_phase(core_from, ring_from);
 

@@ -45,6 +45,12 @@ registers = ["u_query_store.slot_state*", "u_query_store.announce_read_pointer*"
 reason = "Yosys re-encodes the query slot states and the announce pointer, and merges exponent bits that equal other registers, so these have no partner by name; what they feed is compared over random runs"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_config_ring.u_ring_reset_core_sync.stage1"]
+reason = "the ring reset pin, into a two-flip-flop synchronizer in the core, whose output selects the reset value of CONTROL while the ring is in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -104,6 +110,12 @@ command = "scripts/four_state.sh rtl build/checks/four_state/rtl reset_a"
 says = "out_valid is x"
 
 [[fault]]
+name = "control_select_without_ring_reset"
+build = "sed -i 's/assign control = ring_running ? control_sync : 2.b01;/assign control = control_sync;/' rtl/lib/control_select.sv && grep -q 'assign control = control_sync;' rtl/lib/control_select.sv"
+command = "ORDER=core_first scripts/four_state.sh rtl build/checks/four_state/fault reset_a"
+says = "kv_ready is x"
+
+[[fault]]
 name = "product_gate_enable_tied"
 build = "ODB=$flow/6_final.odb BAD=$flow/6_final.odb QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads 1 tests/cases/bad_stall.tcl"
 command = "ODB=$flow/6_final.odb NUM_CORES=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -exit -no_init -threads 1 scripts/check_stall.tcl"
@@ -140,13 +152,13 @@ needs = ["$flow/views/scutum_attn.lef"]
 
 # Hand-off views
 [[rebuilt]]
-committed = "handoff/release-1.1/scutum_attn.lef"
+committed = "handoff/scutum_attn.lef"
 built = "$flow/views/scutum_attn.lef"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/scutum_attn_*_early.lib"
+committed = "handoff/scutum_attn_*_early.lib"
 built = "$flow/views/scutum_attn_*_early.lib"
 
 [[rebuilt]]
-committed = "handoff/release-1.1/scutum_attn_*_late.lib"
+committed = "handoff/scutum_attn_*_late.lib"
 built = "$flow/views/scutum_attn_*_late.lib"

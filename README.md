@@ -20,44 +20,25 @@ cells coloured by unit.
 
 ## Status
 
-Release 1.2 (`doc/release-1.2.rst`) is the routed block of release 1.1 with
-one functional ECO: either reset may now be released first at power-up
-(finding R16). The RTL, testbench and four-state check of release 1.1 stay
-as they are, and their changes are the patches in `eco/`, which make applies
-to a copy in `build/eco/src`. `make` builds release 1.1's block in
-`build/flow` as before, and then the ECO block in `build/eco` from its final
-database with `eco/eco.tcl`. The ECO block is judged by its own
-configuration, `signoff/scutum_attn_eco.toml`, with the locked limits, a
-`[frozen]` table on release 1.1's block and the ECO's own targets.
+Release 1.2's function is now part of the sources: the patches that release
+1.2 applied to a copy of the RTL, testbench and four-state check are folded
+into `rtl/`, `tb/`, `design.json` and `scripts/`, and the testbench with the
+`reset_order` run is the locked one. This tree builds one block, the base
+of release 2.0, from synthesis in `build/flow`; it is judged by
+`signoff/scutum_attn.toml`. Until that block is built and signed off, the
+figures below are release 1.2's (run signoff-12 on its ECO block), and its
+LEF and Liberty views stay in `handoff/release-1.2/`.
 
-The figures below come from run signoff-12 on the ECO block that `make
-eco-views` built (round eco-r16-4 in `runs/eco-r16.rst`): the sign-off
-command on the ECO's configuration with `--record`, which gave SIGNOFF PASS
-(31 checks passed; antenna, levels and record not applicable; faults 7 of
-7, rebuilt 5 of 5, goals 7 of 7) and added the ECO's rows to
-`runs/signoff.csv`, and `make eco-own-checks` on that block, all passing.
-Release 1.1's configuration keeps the figures of signoff-10 and its record.
-Release 1.2 is commit 88750ec; later commits change documents and records
-only. Its release run signoff-13, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty
-build folder, rebuilt release 1.1's block from synthesis (its DEF equal to
-signoff-11's) and the ECO block from it (its DEF equal to signoff-12's) in
-121 minutes, and gave SIGNOFF PASS for both configurations: release 1.1's
-with 31 checks passed (record 23 of 23, faults 10 of 10, rebuilt 5 of 5) and
-the ECO's with 32 passed (frozen 7 of 7, goals 7 of 7, record 23 of 23,
-faults 7 of 7, rebuilt 5 of 5), with every own check of both blocks passing
-and the pictures unchanged. `signoff/pending` is empty.
+Older releases build at their own commits, by checking out the commit and
+running `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` with an empty
+build folder: release 1.2 at 8934750 (statement; release commit 88750ec,
+run signoff-13), release 1.1 at d8185fd (run signoff-11) and release 1.0 at
+9f26775 (run signoff-8). At those commits the sign-off command's `lock`
+check now fails, since their testbench is release 1.1's and the locked one
+is release 1.2's; every other check is unchanged there.
 
-Release 1.1 stays buildable: `make flow` or `make signoff-release` in this
-tree builds and judges its block in `build/flow` alone, and its release
-commit d8185fd still builds it as released. Release 1.0 is commit 9f26775
-(`doc/release-1.0.rst`, run signoff-8). Either older release is rebuilt by
-checking out its commit and running `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--release` with an empty build folder.
-
-The RTL is frozen at commit c777642, the last commit that changed `rtl/` or
-`sim/`, and the testbench and its vectors are locked as released; release
-1.2's changes to them are the patches in `eco/`. The outline
+The RTL is frozen at the folded RTL (finding R16, release 1.2), and the
+testbench and its vectors are locked as released. The outline
 is final: die 208.170 x 138.780 um (die_area_um2 28,889.8), core 206.010 x
 136.620 um, from 53.98% starting utilization.
 
@@ -147,18 +128,13 @@ the failed ones too.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the patched design's `lock,design,bench` with the ECO's configuration, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
-| `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the timing ECO stage and GDS of release 1.1's block into `build/flow`; a stage reruns only when the content of its inputs changes |
-| `make signoff` | builds release 1.1's block to GDS, then judges it (`make signoff-release`: views, `signoff run signoff/scutum_attn.toml`, every own check) beside the ECO block (`make signoff-eco`: the ECO, its views, `signoff run signoff/scutum_attn_eco.toml`, `make eco-own-checks`), each branch logging to `build/signoff/logs`; `SIGNOFF_FLAGS` (such as `--release`) goes to both runs of the command, and the target fails if any check fails. Record with `--record` one configuration at a time, since both write `runs/signoff.csv` |
-| `make eco-src` | applies `eco/*.patch` to a copy of `rtl/`, `tb/`, `design.json` and the four-state check in `build/eco/src`, and writes `build/eco/design.json` |
-| `make eco-block`, `make eco-views`, `make eco-handoff` | the ECO block in `build/eco` from release 1.1's final block, its views, and the copy of its LEF and Liberty views into `handoff/` |
-| `make eco-own-checks` | the scan, stall, clock tree, Liberty, LEF, worst-path and picture targets on the ECO block, `make check-four-state-eco` and `make check-bench-same` |
-| `make check-four-state-eco` | the four-state check in the core-first order, which must fail on release 1.1's RTL and final netlist and pass on the patched RTL (from an unknown and a random start) and the ECO's netlist |
-| `make check-bench-same` | release 1.1's bench runs on release 1.1's and the patched RTL, which must give the same output |
+| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
+| `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the timing ECO stage and GDS of the block into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make signoff` | builds the block to GDS, writes its views, runs `signoff run signoff/scutum_attn.toml` and then every own check (`make own-checks`), and fails at the end if any of them failed; `SIGNOFF_FLAGS` (such as `--release` or `--record`) goes to the sign-off command |
 | `make views` | GDS, LEF, early and late Liberty (SS, FF), netlist, SPEF (SS, TT, FF), SDC and timing reports of the routed block in `build/flow/views` |
-| `make handoff` | copies release 1.1's built LEF and Liberty views into `handoff/release-1.1/` |
+| `make handoff` | copies the built LEF and Liberty views into `handoff/` |
 | `make check-liberty`, `make check-lef` | the early and late Liberty models against flat minimum and maximum timing at SS and FF, and the LEF against the pin plan and feed points, each also on an altered copy that must fail |
-| `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check and the global stall check, each also on a bad input that must fail |
+| `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check (both release orders, on the RTL from an unknown and a random start and on the final netlist) and the global stall check, each also on a bad input that must fail |
 | `make clock-tree-report` | insertion delay by stage, skew and port-register spread of the routed, extracted tree at SS, TT and FF, and a slowed copy that must fail |
 | `make worst-paths` | the worst setup endpoints at SS, the worst hold path at FF in each mode and the worst port path of each edge |
 | `make hold-report` | hold misses by cause before and after the clock tree step's repair, in both modes, and a run on the kit's clock gate views that must fail |
@@ -186,9 +162,8 @@ reads in place. Python 3 with pytest runs the model tests.
 - `doc/integration.rst`: notes for chip integration, with the hand-off list
 - `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst`: the
   release notes
-- `handoff/`: the committed LEF and Liberty views of release 1.2, and
-  `handoff/release-1.1/` those of release 1.1
-- `eco/`: the patches of release 1.2 and the scripts of its ECO
+- `handoff/release-1.2/` and `handoff/release-1.1/`: the committed LEF and
+  Liberty views of those releases
 - `runs/`: the table of flow runs and a record of each run that decided something
 
 ## Open items
