@@ -24,7 +24,7 @@ YOSYS := timeout 3600 yosys
 LOGS := $(BUILD_DIR)/logs
 CHECK := QT_QPA_PLATFORM=offscreen timeout 600 openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all flow synth scan floorplan pdn global_place place
+.PHONY: all flow synth scan floorplan pdn spares global_place place
 .PHONY: stitch cts global_route route eco gds views picture final-report clock-tree-report
 .PHONY: ci checks check-outline check-vt check-floorplan check-scripts ci-flow early clean-flow
 
@@ -41,6 +41,7 @@ synth: $(BUILD_DIR)/1_synth.v
 scan: $(BUILD_DIR)/2_scan.odb
 floorplan: $(BUILD_DIR)/3_floorplan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
+spares: $(BUILD_DIR)/4_spares.odb
 global_place: $(BUILD_DIR)/5_global_place.odb
 place: $(BUILD_DIR)/6_place.odb
 stitch: $(BUILD_DIR)/7_stitch.odb
@@ -74,6 +75,7 @@ $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_LANES)))
 $(eval $(call content_stamp,scan,flow/scan.tcl flow/setup.tcl flow/platform.tcl,))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/setup.tcl,))
+$(eval $(call content_stamp,spares,flow/spares.tcl flow/spare_plan.json flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl flow/setup.tcl constraints/func.sdc,$(GLOBAL_PLACE_TIMING)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/setup.tcl constraints/func.sdc,))
 $(eval $(call content_stamp,stitch,flow/stitch.tcl flow/setup.tcl constraints/func.sdc,))
@@ -98,7 +100,11 @@ $(BUILD_DIR)/3_floorplan.odb: $(BUILD_DIR)/2_scan.odb $(STAMPS)/floorplan.md5 | 
 $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/3_floorplan.odb $(STAMPS)/pdn.md5 | $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
 
-$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_pdn.odb $(STAMPS)/global_place.md5 | $(LOGS)
+$(BUILD_DIR)/4_spares.odb: $(BUILD_DIR)/4_pdn.odb $(STAMPS)/spares.md5 | $(LOGS)
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/4_spares.log
+	cat $(BUILD_DIR)/reports/spares.txt
+
+$(BUILD_DIR)/5_global_place.odb: $(BUILD_DIR)/4_spares.odb $(STAMPS)/global_place.md5 | $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/5_global_place.log
 
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_global_place.odb $(STAMPS)/place.md5 | $(LOGS)
@@ -241,8 +247,9 @@ $(VIEWS)/views.done: $(BUILD_DIR)/6_final.gds $(STAMPS)/views.md5 | $(LOGS)
 	ls -l $(VIEWS)
 	touch $@
 
-# Copy the built LEF and Liberty views into handoff/, which keeps them
-# under version control; they must be newer than the routed database. A
+# Copy the built LEF and Liberty views and the list of spare cells into
+# handoff/, which keeps them under version control; the views must be newer
+# than the routed database. A
 # Liberty file in handoff/ that is no longer built is removed.
 .PHONY: handoff check-liberty check-lef
 handoff:
@@ -256,6 +263,7 @@ handoff:
 	for old in $(filter-out $(addprefix $(HANDOFF_DIR)/,$(MODEL_VIEWS)),$(wildcard $(HANDOFF_DIR)/*.lib)); do \
 	  rm -v $$old; \
 	done
+	cp $(BUILD_DIR)/reports/spare_plan.tsv $(HANDOFF_DIR)/scutum_attn_spares.tsv
 	git status --short $(HANDOFF_DIR)
 
 # Liberty models against flat timing
@@ -440,6 +448,10 @@ check-scripts: $(PLACED) | $(LOGS)
 	! ODB=$(PLACED) BUILD_DIR=$(BUILD_DIR)/bad $(CHECK) tests/cases/open_supply.tcl > $(LOGS)/bad_supply.log 2>&1
 	grep "supply pins not on VDD or VSS" $(LOGS)/bad_supply.log
 	test ! -e $(BUILD_DIR)/bad/open_supply.odb
+	! ODB=$(PLACED) BUILD_DIR=$(BUILD_DIR)/bad $(CHECK) tests/cases/unclocked_register.tcl > $(LOGS)/bad_unclocked.log 2>&1
+	grep "check_setup: register pin .*/CLK is unclocked" $(LOGS)/bad_unclocked.log
+	! SPARE=1 ODB=$(PLACED) BUILD_DIR=$(BUILD_DIR)/bad $(CHECK) tests/cases/unclocked_register.tcl > $(LOGS)/bad_unclocked_spare.log 2>&1
+	grep "check_setup: register pin spare_[0-9]*_flop[0-9]*/CLK is unclocked" $(LOGS)/bad_unclocked_spare.log
 	@echo "check-scripts: every check failed on its faulty input"
 
 # Test command
@@ -467,7 +479,8 @@ check-lanes:
 
 # CI: synthesis through global placement
 # The stages stop on a constraint that matches nothing, an unconstrained
-# endpoint, an illegal macro or an unconnected supply. CI builds in its own
+# endpoint, an illegal macro or an unconnected supply, and the spare cells
+# are held to their plan on the placed block. CI builds in its own
 # folder and places without timing weights, to stay within its time.
 CI_DIR := $(BUILD_DIR)/ci
 ci-flow:
@@ -476,6 +489,7 @@ ci-flow:
 	ODB=$(CI_DIR)/3_floorplan.odb $(CHECK) scripts/check_outline.tcl
 	ODB=$(CI_DIR)/5_global_place.odb $(CHECK) scripts/check_floorplan.tcl
 	$(MAKE) BUILD_DIR=$(CI_DIR) PLACED=$(CI_DIR)/5_global_place.odb check-scripts
+	$(MAKE) BUILD_DIR=$(CI_DIR) SPARES_ODB=$(CI_DIR)/5_global_place.odb check-spares
 	signoff run signoff/scutum_attn.toml --early $(CI_DIR)/5_global_place.odb --out $(CI_DIR)/early -j $(NUM_CORES)
 
 # Constraints and taps in sign-off's early run
@@ -528,6 +542,31 @@ check-four-state:
 	grep "core first: kv_ready is x" $(FOUR_STATE_DIR)/unselected.log
 	@echo "check-four-state: both orders passed$(if $(FOUR_STATE_NETLIST), on the RTL and the final netlist, on the RTL only), and both faulty copies failed"
 
+# Spare cells against their plan
+# The check must then fail on a copy of the database without cluster 40 and
+# on a copy with spare_12_nand2 moved three sites along its row.
+.PHONY: check-spares
+SPARES_ODB ?= $(BUILD_DIR)/6_place.odb
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARES_CHECK = $(CHECK) -python scripts/check_spares.py --plan flow/spare_plan.json --places $(BUILD_DIR)/reports/spare_plan.tsv
+check-spares: $(SPARES_ODB)
+	mkdir -p $(SPARES_DIR)
+	$(SPARES_CHECK) --odb $(SPARES_ODB) 2>&1 | tee $(SPARES_DIR)/spares.log
+	$(CHECK) -python tests/cases/bad_spares.py --odb $(SPARES_ODB) --out $(SPARES_DIR)/removed.odb --remove-cluster 40 \
+	  > $(SPARES_DIR)/removed_build.log 2>&1
+	! $(SPARES_CHECK) --odb $(SPARES_DIR)/removed.odb > $(SPARES_DIR)/removed.log 2>&1
+	grep "^FAIL clusters: .*first miss cluster 40: none of its [0-9]* cells is in the database" $(SPARES_DIR)/removed.log
+	$(CHECK) -python tests/cases/bad_spares.py --odb $(SPARES_ODB) --out $(SPARES_DIR)/moved.odb --move spare_12_nand2 \
+	  > $(SPARES_DIR)/moved_build.log 2>&1
+	! $(SPARES_CHECK) --odb $(SPARES_DIR)/moved.odb > $(SPARES_DIR)/moved.log 2>&1
+	grep "^FAIL fixed: .*first miss spare_12_nand2 at " $(SPARES_DIR)/moved.log
+	@echo "check-spares: the spares of $(SPARES_ODB) passed, and the copies without cluster 40 and with a moved cell failed"
+
+# The spares again on the routed block, for make signoff
+.PHONY: check-spares-final
+check-spares-final: $(BUILD_DIR)/6_final.odb
+	$(MAKE) SPARES_ODB=$(BUILD_DIR)/6_final.odb check-spares
+
 # Global stall check
 # Every pipeline clock gate must follow its unit's stall register. The first
 # run must fail, on a copy of the database in which the score array's product
@@ -556,7 +595,7 @@ signoff: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS := checks check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
+OWN_CHECKS := checks check-spares-final check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
 .PHONY: own-checks
 own-checks:
 	status=0; \

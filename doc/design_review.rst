@@ -345,3 +345,95 @@ showed four faults in the plan and the patch.
        released RTL.
      - The RTL patch creates the file.
      - ``make eco-src``, which applies the patches to a copy
+
+Release 2.0 spare cells
+-----------------------
+
+The spare cell plan (specification, section Floorplan, Spare cells) was
+reviewed before the flow changed, with only the requirements, the plan and
+the floorplan database that held the first 88 clusters. The review worked
+four metal-only fixes through it on real places of release 1.2's routed
+block: a gating term on ``kv_ready`` and ``query_ready``, an inverted status
+bit, one more pipeline flip-flop between two ``valid`` stages of the weighted
+sum, and a new enable on a clock gate. It found the share (1.88%), the worst
+distance, the keep-outs, the tie states, the clock power figure and the
+``AO22x1`` multiplexer sound, and showed six faults. The figures of the
+failing cases are Liberty and Elmore estimates and timing on release 1.2's
+extracted block; no trial ECO was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R25
+     - serious
+     - A spare flip-flop put between ``u_weighted_sum`` stages 10 and 11 and
+       clocked from the nearest ungated leaf, as the plan said, keeps
+       loading while the stage's clock gate is stalled: with items A and B
+       and a stall, stage 11 sees B, B, C and A is lost. The global stall
+       check traces only clock gate enables and would pass it.
+     - A pipeline spare takes its clock from the leaf of the register that
+       captures its output; only a register that must run through a stall
+       hangs on an ungated leaf.
+     - the rule in the specification and the integration notes; no fix has
+       been run through a bench
+   * - R26
+     - moderate
+     - With ``SE`` tied high the spare flip-flop loads ``SI`` and ignores
+       ``D``. The flow's checks exempted spare flip-flops by name, so a used
+       spare whose clock was left tied or floating would pass, and a spare
+       linked into a chain would fail the scan shift simulation as "not a
+       scan flop".
+     - ``SE`` is tied low. The constraint check and the unclocked-register
+       check exempt a spare flip-flop only while its clock is on its own
+       cluster's tie cell, the scan shift simulation shifts a spare that a
+       chain lists, and the stall check exempts a spare clock gate only
+       while its enable is tied.
+     - ``make check-scripts``, whose copy with a spare flip-flop's clock on a
+       floating net must fail the constraint check
+   * - R27
+     - moderate
+     - The distance rule took its drivers from the cluster alone and read
+       one timing arc a cell. The first leg is driven by a cell of the
+       block: at 24 um an ``AOI221x1`` ends at 105.6 ps of slew and an
+       ``HB4xp67`` hold buffer at 106.5 ps, and ``AOI211x1`` lies on the
+       worst path.
+     - The rule is derived over the 70 logic cell types of the placed
+       netlist and the hold buffers, every arc, with the receivers' slew
+       penalty, and bounded by 100 ps of end slew: 21 um.
+     - the derivation in ``flow/spare_plan.py`` and the distance item of the
+       spare check, over every row site
+   * - R28
+     - moderate
+     - The plan claimed that a fix on the worst path keeps positive slack.
+       At the legs' end slew an ``AND2x2`` takes 40 ps and an ``AO22x1`` 46
+       ps, and with the 5% derate a fix through the worst path misses by 15
+       to 21 ps.
+     - The specification gives the cost of both legs by length (87.6 ps at
+       the full distance) and states that a fix there needs about 135 ps of
+       setup slack; tighter paths use a nearer cluster.
+     - the table of legs in the specification; not run as a trial ECO
+   * - R29
+     - moderate
+     - A gating term for ``kv_ready`` taken from the synchronized
+       ``CONTROL`` bit runs 120 um from an x1 output, 356 ps of slew, which
+       the two-leg rule did not bound.
+     - Every new leg is bounded by the rule; a signal from farther away is
+       carried through the buffers of the clusters on the way.
+     - the rule in the specification; not run as a trial ECO
+   * - R30
+     - moderate
+     - A spare clock gate hung on the nearest ungated leaf for the four
+       status bits puts them at about 310 ps, 54.5 ps of skew against the
+       45 ps target, and with ``SE`` tied its registers stop shifting in
+       scan.
+     - The gate takes its clock one level above the leaf of its registers,
+       its ``SE`` moves to the scan enable net, and it drives at most 24
+       registers.
+     - the rule in the specification; ``make clock-tree-report`` and the
+       scan shift simulation on the database of any such fix

@@ -1037,6 +1037,199 @@ The starting utilization is 53.98%. A value SRAM (84 um) with its halos
 leaves about 50 um of rows below it, and the accumulator stands east of VB
 at the north edge, as in the plan.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells in clusters spread over the core, so that a
+later functional fix can be made by changing metal and vias alone, with the
+base layers of the released block kept.
+
+**Content.** Every cluster holds the same 17 LVT cells in two stacked rows,
+79 sites (4.266 um) and 78 sites long. Each input is tied to the state of least leakage
+at TT, taken from the kit's state-dependent leakage tables (averaged over the
+stored bit for the flip-flop). The one exception is the flip-flop's ``SE``,
+which is tied low so that the flip-flop is in functional mode and a fix
+reconnects only ``D`` and ``CLK`` (11 pW more than ``SE`` high). The
+cluster's own ``TIELOx1`` and ``TIEHIx1`` drive the ties, and every output
+stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cell
+     - row
+     - inputs tied to
+     - leakage at TT (pW)
+   * - tie low, tie high
+     - ``TIELOx1``, ``TIEHIx1``
+     - A
+     - (drive the ties)
+     - 2, 1
+   * - scan flip-flop (2)
+     - ``SDFHx1``, the block's own
+     - A
+     - ``CLK`` 1, ``D`` 0, ``SE`` 0, ``SI`` 0
+     - about 2,265 each
+   * - clock gate
+     - ``ICGx3``, the size of the block's branch gates
+     - A
+     - ``CLK`` 0, ``ENA`` 0, ``SE`` 0
+     - 1,869
+   * - inverter, two drives
+     - ``INVx1`` (row A), ``INVx4`` (row B)
+     - A, B
+     - ``A`` 1
+     - 243, 971
+   * - buffer, two drives
+     - ``BUFx2``, ``BUFx4``
+     - B
+     - ``A`` 0
+     - 659, 1,145
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - B
+     - both 0, both 1
+     - 189, 143
+   * - AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - B
+     - both 0, both 1
+     - 580, 592
+   * - XOR
+     - ``XOR2x1``
+     - B
+     - both 1
+     - 985
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - B
+     - all 1, all 0
+     - 225, 276
+   * - 2:1 multiplexer
+     - ``AO22x1``, with the cluster's ``INVx1`` on the select
+     - B
+     - all 1
+     - 357
+
+A cluster leaks about 12.7 nW at TT. The content, tie states and distance
+rule are computed by ``flow/spare_plan.py`` from the kit's Liberty views and
+the block's cell types, and kept in ``flow/spare_plan.json``.
+
+**Flip-flops and clock gate.** The spare flip-flops' clock pins are tied, not
+hung on the clock tree, and the flip-flops stay off the scan chains. A
+clocked register costs the block about 0.36 uW of clock power at TT (release
+1.2's 4.78 mW over its 13,222 registers, tree included), so 178 spare
+flip-flops on the tree would add about 0.06 mW, over the clock power target,
+and would load leaves that the balancing step has measured. Tied, they cost
+no clock power and the tree is built as if they were absent. A tied clock
+cannot shift, so the spares are not on the chains. The spare clock gate is
+tied the same way.
+
+A fix that uses spares follows these rules.
+
+- A spare flip-flop in a pipeline takes its clock from the leaf of the
+  register that captures its output, gated or not, so that it stalls with
+  that register. Only a register that must run through a stall, such as a
+  synchronizer, hangs on an ungated leaf ahead of every clock gate.
+- ``SDFH`` has only ``QN``, so a spare flip-flop needs one of the cluster's
+  inverters unless the inversion can be absorbed downstream.
+- A used spare flip-flop joins the scan chain of its leaf in the same change:
+  ``SE`` moves to the scan enable net and ``SI`` takes a link from the
+  previous flip-flop's ``QN``. Until then it is outside scan test.
+- A spare clock gate takes its ``CLK`` from the net that drives the leaf of
+  the registers it will gate, one level above the leaf, so that the gate's
+  own delay does not move those registers late; its ``SE`` moves to the scan
+  enable net. It drives at most 24 registers, where its ``GCLK`` slew at TT
+  stays within the 60 ps clock pin limit.
+- Every leg of new wire is bounded by the distance rule below. A signal from
+  farther away than the rule (a new term's source, say) is carried through
+  the buffers of the clusters on the way.
+
+**Number and spacing.** The distance rule bounds the wire that a metal-only
+change adds to a ``core_clk`` path at SS without a repeater. Such a change
+cuts a net and routes two legs, one to the nearest cluster and one back. The
+first leg is driven by a cell of the block, any of the 70 logic cell types of
+the placed netlist or a hold buffer, the second by a spare. A leg needs a
+repeater where its end slew at SS passes 100 ps, beyond which the receiving
+cell slows steeply. With the kit's signal wire RC (32.3 ohm and 0.173 fF a
+micron), an input slew of 40 ps, the worst timing arc of each cell and the
+Elmore delay of the wire, the legs end as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg (um)
+     - end slew, first leg (ps)
+     - end slew, second leg (ps)
+     - delay added by both legs (ps)
+   * - 4
+     - 48.0 (``AOI221x1``)
+     - 36.6
+     - 15.0
+   * - 8
+     - 58.4
+     - 44.0
+     - 30.8
+   * - 12
+     - 69.7
+     - 51.8
+     - 47.7
+   * - 16
+     - 81.4
+     - 60.2 (``SDFHx1``)
+     - 63.9
+   * - 20
+     - 93.7 (``HB4xp67``)
+     - 68.9
+     - 79.9
+   * - 21.9
+     - 99.7
+     - 73.1
+     - 87.6
+
+The added delay counts the drivers' extra delay, the wire and the slower
+input slew at both receivers. Legs up to 21.9 um stay within the bound, so
+the rule is: every standard-cell row site lies within 21 um (Manhattan, site
+center to cluster center) of a cluster. The spare gate itself adds 20 to 46
+ps at these slews. A fix at the full distance therefore needs about 135 ps of
+setup slack at SS on the path it changes, and a fix on a tighter path uses a
+nearer cluster (about 48 ps for two 12 um legs) or the load side of the net.
+
+The clusters stand on a staggered lattice of pitch 26 um centered on the core:
+center rows 13 um apart, a center every 26 um along a row, alternate rows
+shifted by 13 um, so that every point of the plane lies within 13 um of a
+lattice point. Each lattice point takes the nearest free window, and a window
+closer than 6.5 um to one already taken is passed over, so that lattice
+points over a macro do not pile clusters up along its edge. A cluster is then
+added at the free window nearest to any row site that still lies farther
+than the rule less 0.5 um, which covers the corners of the core. On the
+release 2.0 floorplan this gives 88 clusters on the lattice and one added at
+the south-east corner: 89 clusters of 1,513 cells and 205.0 um2, 1.90% of the
+10,814.6 um2 of logic cells at the floorplan (tie cells aside), within the
+share of 1% to 2%. The farthest row site lies 18.9 um from a cluster.
+
+**Places.** A window is two stacked rows across 79 sites, centered on the site
+grid in a stretch of both rows that is clear of
+
+- the macros and their 2 um halos, where the rows are already cut;
+- the tap and end cap cells;
+- every M5 strap of the block and SRAM grids, widened by one site on each
+  side, since the via stacks from the M2 rails to the straps stand under them;
+- the port band: the rows within 2.16 um of a core edge, over the stretch of
+  that edge within 3 um of any pin, where the port buffers go.
+
+**Names and flow.** The cells are ``spare_<n>_<class>`` (``spare_12_nand2``,
+``spare_12_flop0``) and the tie nets ``spare_<n>_low`` and ``spare_<n>_high``,
+numbered in lattice order from the south-west, the added clusters last. The
+flow stage ``4_spares`` (``flow/spares.tcl``) adds them after the macros,
+taps and power grid and before global placement, fixed and marked
+dont_touch, so that placement, the clock tree and repair work around them.
+The same stage first splits the logic's tie cells, as global placement did
+before. It writes each cell's planned place to ``reports/spare_plan.tsv`` and
+stops if the share leaves 1% to 2% or a sampled row site lies beyond the
+rule.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -25,6 +25,7 @@ units = [
 ]
 support_colour = "#7f7f7f"
 filler_colour = "#dedede"
+spare_colour = "#000000"
 macro_colour = "#f7f7f7"
 ink = "#000000"
 
@@ -71,6 +72,7 @@ def is_clock_cell(inst):
 groups = {name: kdb.Region() for name, _ in units}
 groups["support"] = kdb.Region()
 groups["filler"] = kdb.Region()
+groups["spare"] = kdb.Region()
 unit_names = {name for name, _ in units}
 macros = []
 counts = {name: 0 for name in groups}
@@ -84,6 +86,8 @@ for inst in block.getInsts():
         continue
     if master_type in ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP") or name.startswith(("FILLER", "TAP", "PHY_EDGE")):
         group = "filler"
+    elif name.startswith("spare_"):
+        group = "spare"
     else:
         prefix = name.split("/")[0]
         leaf = name.split("/")[-1]
@@ -134,8 +138,9 @@ def legend_entry(name, caption, column, row, columns):
 for index, (name, _) in enumerate(units):
     legend_entry(name, name, index % 4, index // 4, 4)
 rows = (len(units) + 3) // 4
-legend_entry("support", "clock tree and repair buffers", 0, rows, 2)
-legend_entry("filler", "fill and taps", 1, rows, 2)
+legend_entry("support", "clock tree and repair buffers", 0, rows, 3)
+legend_entry("filler", "fill and taps", 1, rows, 3)
+legend_entry("spare", "spare cell clusters", 2, rows, 3)
 macro_key = "IB0 to IB3 ingress buffer, QS query, VA and VB value, AC accumulator SRAM"
 place_text(macro_key, die_box.left, top_y - (rows + 1.5) * pitch)
 bottom = top_y - (rows + 2.4) * pitch
@@ -168,6 +173,7 @@ cellview.cell = cell
 layers = [("filler", filler_colour, groups["filler"] + swatches["filler"])]
 layers.append(("support", support_colour, groups["support"] + swatches["support"]))
 layers += [(name, colour, groups[name] + swatches[name]) for name, colour in units]
+layers.append(("spare", spare_colour, groups["spare"] + swatches["spare"]))
 layers += [("macro", macro_colour, macro_fill), ("outline", ink, macro_outline + die_outline)]
 for number, (name, colour, region) in enumerate(layers):
     layer = canvas.layer(number + 1, 0, name)

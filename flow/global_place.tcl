@@ -1,19 +1,12 @@
 # Global placement
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/4_pdn.odb
+read_db $build/4_spares.odb
 read_constraints constraints/func.sdc
 check_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
-
-# Split the tie cells
-# Synthesis leaves one tie cell per constant and the scan inputs share one
-# until the chains are stitched, so every load gets its own tie cell here.
-repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
-repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
-connect_supplies
 
 # Place for timing at SS
 # CI places without timing weights (GLOBAL_PLACE_TIMING=0), in a tenth of

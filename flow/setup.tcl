@@ -86,13 +86,60 @@ proc read_constraints {sdc} {
   }
 }
 
+# Whether a pin is an unused spare flop's clock, tied by its own cluster
+proc is_tied_spare_clock {pin_name} {
+  if {![regexp {^(spare_\d+)_flop\d+/CLK$} $pin_name -> cluster]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst [lindex [split $pin_name /] 0]]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      return [expr {[string match TIE* [[$driver getMaster] getName]] && [string match ${cluster}_tie_* [$driver getName]]}]
+    }
+  }
+  return 0
+}
+
 # Stop on unconstrained endpoints and unclocked registers
+# The unused spare flip-flops alone may stand unclocked: their clock pins
+# are tied (specification, section Floorplan, Spare cells), so a group of
+# unclocked register pins passes only if every pin in it is a spare flop's
+# CLK on its own cluster's tie cell.
 proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose
   set log [string trim [utl::teeStringEnd]]
-  if {$log ne ""} {
-    error "check_setup is not clean"
+  set group ""
+  set spare_pins 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+      set group unclocked
+      set expected $count
+      continue
+    }
+    if {$group eq "unclocked" && [regexp {^  (\S+)$} $line -> pin]} {
+      if {![is_tied_spare_clock $pin]} {
+        error "check_setup: register pin $pin is unclocked"
+      }
+      incr spare_pins
+      continue
+    }
+    error "check_setup is not clean: $line"
+  }
+  if {$group eq "unclocked" && $spare_pins != $expected} {
+    error "check_setup: $expected unclocked register pins, $spare_pins of them listed"
+  }
+  if {$spare_pins > 0} {
+    puts "check_constraints: $spare_pins unclocked pins, all of them spare flops' tied clock pins"
   }
 }
 

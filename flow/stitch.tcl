@@ -23,10 +23,17 @@ foreach cell [all_registers -clock [get_clocks core_clk] -cells] {
     lappend core_flops [$inst getName]
   }
 }
+# The spare flops stay off the chains, with their pins tied (specification,
+# section Floorplan, Spare cells), and are not counted.
 set scan_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_count
+    }
   }
 }
 foreach name [concat $ring_flops $core_flops] {
@@ -38,7 +45,7 @@ foreach name [concat $ring_flops $core_flops] {
 if {[llength $ring_flops] + [llength $core_flops] != $scan_count} {
   error "$scan_count scan flops, but [llength $core_flops] on core_clk and [llength $ring_flops] on ring_clk"
 }
-puts "Scan flops: [llength $core_flops] on core_clk, [llength $ring_flops] on ring_clk"
+puts "Scan flops: [llength $core_flops] on core_clk, [llength $ring_flops] on ring_clk; $spare_flops spare flops off the chains"
 
 # Read a flop's center in microns
 proc center {name} {
@@ -207,9 +214,9 @@ puts $report ""
 puts $report [join $summary "\n"]
 close $report
 
-# Check that no scan input is left on a tie cell
+# Check that no scan input is left on a tie cell, spare flops aside
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SI] getNet]

@@ -23,6 +23,7 @@ set unstalled {
   {u_weighted_sum/u_value_buffer/*}      "weighted sum value read-data buffer (SRAM reads)"
   {u_weighted_sum/u_accumulator_buffer/*} "weighted sum accumulator read-data buffer (SRAM reads)"
   {u_output_stage/u_drain_buffer/*}      "drain accumulator read-data buffer (SRAM reads)"
+  {spare_*}                              "unused spare clock gates, enable tied off (Floorplan, Spare cells)"
 }
 
 set failures 0
@@ -179,10 +180,23 @@ proc fan_in_registers {net} {
   return [dict keys $sources]
 }
 
+# A spare clock gate is left out only while its enable is still tied
 proc unstalled_reason {name} {
-  global unstalled
+  global unstalled block
   foreach {pattern reason} $unstalled {
     if {[string match $pattern $name]} {
+      if {$pattern eq "spare_*"} {
+        set enable [[[$block findInst $name] findITerm ENA] getNet]
+        set tied 0
+        if {$enable ne "NULL"} {
+          foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        return [expr {$tied ? $reason : ""}]
+      }
       return $reason
     }
   }

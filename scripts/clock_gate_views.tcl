@@ -47,8 +47,19 @@ if {![info exists ::env(KIT_CLOCK_GATES)] || !$::env(KIT_CLOCK_GATES)} {
 }
 
 # Stop on a register clock pin without a clock arrival
+# The unused spare flops' clock pins are tied to their own cluster's tie
+# cell (specification, section Floorplan, Spare cells) and are left out, by
+# count; is_tied_spare_clock comes from the flow's setup.
 proc stop_on_unclocked_registers {label} {
-  set registers [all_registers -clock_pins]
+  set registers {}
+  set spares 0
+  foreach pin [all_registers -clock_pins] {
+    if {[is_tied_spare_clock [get_full_name $pin]]} {
+      incr spares
+    } else {
+      lappend registers $pin
+    }
+  }
   set unclocked {}
   foreach pin $registers {
     set arrival [get_property $pin arrival_max_rise]
@@ -60,5 +71,5 @@ proc stop_on_unclocked_registers {label} {
     puts "FAIL [llength $unclocked] of [llength $registers] register clock pins have no clock arrival in $label, first [lindex $unclocked 0]"
     error "[llength $unclocked] register clock pins unclocked"
   }
-  puts "clock gate views: all [llength $registers] register clock pins clocked in $label"
+  puts "clock gate views: all [llength $registers] register clock pins clocked in $label ($spares tied spare flop clock pins left out)"
 }

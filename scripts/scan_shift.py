@@ -130,19 +130,23 @@ def main():
     chains, rows = read_chains(arguments.chains)
     step(f"{rows} flops in {len(chains)} chains in {arguments.chains}")
     instances = read_instances(arguments.netlist)
-    scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH")}
+    # Unused spare flops stay off the chains; a spare on a chain is shifted
+    spare_flop = re.compile(r"spare_\d+_flop\d+")
+    all_flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH")}
     listed = set()
     for chain, flops in chains.items():
         for flop, _ in flops:
-            if flop not in scan_flops:
+            if flop not in all_flops:
                 fail(f"chain {chain}: {flop} is not a scan flop of {arguments.netlist}")
             listed.add(flop)
+    spares = {name for name in all_flops - listed if spare_flop.fullmatch(name)}
+    scan_flops = all_flops - spares
     if len(listed) != rows:
         fail(f"{rows - len(listed)} flops are listed twice")
     if listed != scan_flops:
         missing = sorted(scan_flops - listed)
         fail(f"{len(missing)} scan flops are on no chain, for example {missing[0]}")
-    step(f"{len(instances)} instances and {len(scan_flops)} scan flops in {arguments.netlist}")
+    step(f"{len(instances)} instances and {len(scan_flops)} scan flops in {arguments.netlist}, {len(spares)} spare flops off the chains")
 
     # Build the cell models from the Liberty files
     # The clock gate has no function in Liberty, so read_liberty leaves it

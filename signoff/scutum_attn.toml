@@ -162,3 +162,7 @@ built = "$flow/views/scutum_attn_*_early.lib"
 [[rebuilt]]
 committed = "handoff/scutum_attn_*_late.lib"
 built = "$flow/views/scutum_attn_*_late.lib"
+
+[[rebuilt]]
+committed = "handoff/scutum_attn_spares.tsv"
+built = "$flow/reports/spare_plan.tsv"
