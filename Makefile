@@ -429,6 +429,11 @@ check-vt: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/6_place.odb
 check-floorplan: $(BUILD_DIR)/6_place.odb
 	ODB=$< $(CHECK) scripts/check_floorplan.tcl
 
+# Cells and utilization with and without the spares, on the routed block
+.PHONY: cell-report
+cell-report: $(BUILD_DIR)/6_final.odb
+	ODB=$< $(CHECK) scripts/cell_report.tcl | grep "^cell_report"
+
 # Show that every check script fails on a faulty input
 # PLACED may name the global placement, so CI needs no detailed placement.
 PLACED ?= $(BUILD_DIR)/6_place.odb
@@ -595,7 +600,7 @@ signoff: gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS := checks check-spares-final check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
+OWN_CHECKS := checks cell-report check-spares-final check-scan check-four-state check-stall clock-tree-report check-liberty check-lef worst-paths picture
 .PHONY: own-checks
 own-checks:
 	status=0; \

@@ -500,11 +500,69 @@ cell. Every timing figure that rests on the macros, such as paths to and from
 their pins and the block's internal setup slack, is an estimate. No port path
 passes through a macro, because every port is registered at its edge.
 
+Spare cells
+-----------
+
+The block carries 89 clusters of spare cells, so that a functional fix after
+tape-out can be made in metal and vias alone. The clusters stand on a
+staggered lattice of 26 um over the core, and every standard-cell row site
+lies within 21 um (Manhattan) of a cluster's center; the farthest lies 18.9
+um away. The floorplan picture in the README draws them in black. The place
+of every spare cell is in ``handoff/scutum_attn_spares.tsv`` (cluster,
+instance, cell, x and y of its origin in um, orientation), a copy of the
+flow's ``reports/spare_plan.tsv`` that ``make handoff`` writes.
+
+Each cluster holds 17 LVT cells in two stacked rows of 4.266 um, 2.30 um2 in
+all: ``TIELOx1`` and ``TIEHIx1``, two ``SDFHx1`` scan flip-flops, an
+``ICGx3`` clock gate, ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI21x1``,
+``OAI21x1`` and ``AO22x1`` (a 2:1 multiplexer with the ``INVx1`` on the
+select). The cells are named ``spare_<n>_<class>`` and their tie nets
+``spare_<n>_low`` and ``spare_<n>_high``. Every input is tied by the
+cluster's own tie cells, every output is open, and the flip-flops' and the
+clock gate's clock pins are tied, so the spares draw only leakage (about
+1.1 uW in all at TT) and are not on the clock tree or the scan chains. They
+are fixed and marked dont_touch. The SCUTUM-ATTN specification (section
+Floorplan, Spare cells) gives the derivation of the distance rule and the
+tie states.
+
+To make a metal-only change:
+
+#. Start from the released block's final database, and pick the nearest
+   cluster to the cells that the fix touches. A leg of new wire longer than
+   21 um needs a repeater from a cluster on the way.
+#. Disconnect the spare's inputs from the tie nets and connect them and its
+   output to the nets of the fix; cut the old connections. Keep every cell
+   where it is and add none.
+#. Clock a spare flip-flop from the leaf of the register that captures its
+   output, or from an ungated leaf ahead of every clock gate only for a
+   register that must run through a stall, such as a synchronizer; move its
+   ``SE`` to the scan enable net and link its ``SI`` into the chain of that
+   leaf. Hang a spare clock gate one level above the leaf of its registers,
+   with ``SE`` on the scan enable net and at most 24 registers.
+#. Route the changed nets incrementally, and judge the result with the
+   sign-off configuration of the block and a ``[frozen]`` table that keeps
+   the base layers:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "release-2.0/6_final.odb"
+      keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+   ``base_layers`` fails on any cell added, moved or resized, fill included,
+   so a passing run is a metal-only change.
+
+A fix at the full distance adds up to 88 ps of wire delay at SS with the
+weakest drivers, and the spare gate 20 to 46 ps more, so it needs about 135
+ps of setup slack on the path that it changes; use a nearer cluster on a
+tighter path.
+
 Hand-off views
 --------------
 
-``make eco-views`` (script ``flow/views.tcl``) writes every view of the
-release 1.2 block into ``build/eco/views``, and ``make signoff`` builds them
+``make views`` (script ``flow/views.tcl``) writes every view of the
+release 1.2 block into ``build/flow/views``, and ``make signoff`` builds them
 too; ``make views`` writes those of release 1.1's block into
 ``build/flow/views`` in the same way. Each corner and mode is written in an
 OpenROAD session of its own, so a fast view carries fast delays only. The
@@ -513,57 +571,57 @@ are in ``handoff/`` (``scutum_attn.lef``, ``scutum_attn_SS_early.lib``,
 ``scutum_attn_SS_late.lib``, ``scutum_attn_FF_early.lib``,
 ``scutum_attn_FF_late.lib``), and those of release 1.1 in
 ``handoff/release-1.1/``. The table names the files of the release 1.2
-block in ``build/eco/views``.
+block in ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file in ``build/eco/views``
+     - file in ``build/flow/views``
      - written by
      - corner
      - mode
    * - GDS
      - ``scutum_attn.gds``
-     - ``make eco-views``, a copy of the ECO's final GDS
+     - ``make views``, a copy of the final GDS
      - any
      - any
    * - abstract LEF
      - ``scutum_attn.lef``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - any
      - any
    * - Liberty, early and late
      - ``scutum_attn_SS_early.lib``, ``scutum_attn_SS_late.lib``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - SS
      - ``func``
    * - Liberty, early and late
      - ``scutum_attn_FF_early.lib``, ``scutum_attn_FF_late.lib``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - FF
      - ``func``
    * - gate netlist
      - ``scutum_attn.v``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - any
      - any
    * - SPEF
      - ``scutum_attn_SS.spef``, ``scutum_attn_TT.spef``,
        ``scutum_attn_FF.spef``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - SS, TT, FF
      - any
    * - SDC
      - ``scutum_attn_func.sdc``, ``scutum_attn_shift.sdc``
-     - ``make eco-views``, copies of ``constraints/func.sdc`` and
+     - ``make views``, copies of ``constraints/func.sdc`` and
        ``constraints/shift.sdc``
      - any
      - ``func``, ``shift``
    * - timing reports
      - ``scutum_attn_MODE_setup_CORNER.txt``,
        ``scutum_attn_MODE_hold_CORNER.txt``
-     - ``make eco-views``, ``flow/views.tcl``
+     - ``make views``, ``flow/views.tcl``
      - SS, TT, FF
      - ``func``, ``shift``
 
@@ -689,7 +747,7 @@ What the top must do
 * Run both clocks during reset, hold each reset for its minimum length, and
   at power-up apply both resets before ``core_rst_n`` is released.
 * Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
-  with the ECO's chain list (``build/eco/reports/scan_chains.txt``).
+  with the ECO's chain list (``build/flow/reports/scan_chains.txt``).
 * Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.
 * Run M8 straps over the block at the assumed positions, feed every M7
   crossing, and keep the drop in your grid within your share of the chip's
@@ -716,5 +774,5 @@ power-up you may release the two resets in either order, once both have
 been low (section Resets). The two new flops are on scan chain 9, which now
 holds 876 flops, between ``u_core_reset_sync/stage1`` and
 ``u_core_reset_sync/q``; use the chain list of the ECO
-(``build/eco/reports/scan_chains.txt``). Every release 1.1 cell keeps its
+(``build/flow/reports/scan_chains.txt``). Every release 1.1 cell keeps its
 place, and 7 cells stand on former fill.

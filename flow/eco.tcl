@@ -145,8 +145,12 @@ if {[info exists ::env(ECO_TEST_FAULT)]} {
   puts "eco: test fault $test_fault"
 }
 
-# Repair only what fails
-if {$::env(ECO_REPAIR) == 0 || ($setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $electrical == 0)} {
+# Repair only what fails, and setup below the release's floor
+# The release keeps a worst setup slack of at least 78.9 ps at SS; the
+# stage repairs to 90 ps, since sign-off's extraction of the repaired nets
+# can read a few ps below the global routes that repair sees.
+set setup_target 90.0
+if {$::env(ECO_REPAIR) == 0 || ($setup >= $setup_target && $hold >= 0 && $shift_hold >= 0 && $electrical == 0)} {
   if {$test_fault ne ""} {
     error "eco: test fault $test_fault needs a block with something to repair"
   }
@@ -189,8 +193,8 @@ if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$setup < $setup_target} {
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100
 }
 
 # Repair hold with scan_en released

@@ -128,13 +128,16 @@ the failed ones too.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database and the floorplan checks |
-| `make flow` | synthesis, scan flops, floorplan, power grid, placement, scan chains, clock tree, routing, the timing ECO stage and GDS of the block into `build/flow`; a stage reruns only when the content of its inputs changes |
+| `make ci` | the test command: model tests, `signoff run ... --only lock,design,bench,coverage,mutants`, the short bench runs at 16 lanes and the stall assertions on a bad copy (`make check-lanes`), the flow through global placement, `signoff run ... --early` on the placed database, the floorplan checks and `make check-spares` on the placed block |
+| `make flow` | synthesis, scan flops, floorplan, power grid, spare cells, placement, scan chains, clock tree, routing, the timing ECO stage and GDS of the block into `build/flow`; a stage reruns only when the content of its inputs changes |
 | `make signoff` | builds the block to GDS, writes its views, runs `signoff run signoff/scutum_attn.toml` and then every own check (`make own-checks`), and fails at the end if any of them failed; `SIGNOFF_FLAGS` (such as `--release` or `--record`) goes to the sign-off command |
 | `make views` | GDS, LEF, early and late Liberty (SS, FF), netlist, SPEF (SS, TT, FF), SDC and timing reports of the routed block in `build/flow/views` |
-| `make handoff` | copies the built LEF and Liberty views into `handoff/` |
+| `make handoff` | copies the built LEF and Liberty views and the list of spare cells into `handoff/` |
 | `make check-liberty`, `make check-lef` | the early and late Liberty models against flat minimum and maximum timing at SS and FF, and the LEF against the pin plan and feed points, each also on an altered copy that must fail |
 | `make check-scan`, `make check-four-state`, `make check-stall` | the scan shift simulation, the four-state reset check (both release orders, on the RTL from an unknown and a random start and on the final netlist) and the global stall check, each also on a bad input that must fail |
+| `make check-spares` | the spare cells of the placed block (`SPARES_ODB`, by default `6_place.odb`) against their plan: content by class, fixed places, tied inputs, open outputs, keep-outs, share and the distance rule over every row site, then two copies, without cluster 40 and with a moved cell, that must fail; `make check-spares-final` runs it on the routed block |
+| `make cell-report` | cells and utilization of the routed block with and without the spare cells |
+| `python3 flow/spare_plan.py` | rewrites `flow/spare_plan.json`, the spare cells' content, tie states and distance rule, from the kit's Liberty views and the placed netlist's cell types |
 | `make clock-tree-report` | insertion delay by stage, skew and port-register spread of the routed, extracted tree at SS, TT and FF, and a slowed copy that must fail |
 | `make worst-paths` | the worst setup endpoints at SS, the worst hold path at FF in each mode and the worst port path of each edge |
 | `make hold-report` | hold misses by cause before and after the clock tree step's repair, in both modes, and a run on the kit's clock gate views that must fail |
