@@ -138,12 +138,12 @@ def legend_entry(name, caption, column, row, columns):
 for index, (name, _) in enumerate(units):
     legend_entry(name, name, index % 4, index // 4, 4)
 rows = (len(units) + 3) // 4
-legend_entry("support", "clock tree and repair buffers", 0, rows, 3)
-legend_entry("filler", "fill and taps", 1, rows, 3)
-legend_entry("spare", "spare cell clusters", 2, rows, 3)
+legend_entry("support", "clock tree and repair buffers", 0, rows, 2)
+legend_entry("filler", "fill and taps", 1, rows, 2)
+legend_entry("spare", "spare cell clusters", 0, rows + 1, 2)
 macro_key = "IB0 to IB3 ingress buffer, QS query, VA and VB value, AC accumulator SRAM"
-place_text(macro_key, die_box.left, top_y - (rows + 1.5) * pitch)
-bottom = top_y - (rows + 2.4) * pitch
+place_text(macro_key, die_box.left, top_y - (rows + 2.5) * pitch)
+bottom = top_y - (rows + 3.4) * pitch
 
 # Macros with their names
 macro_outline = kdb.Region()

@@ -703,6 +703,61 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on the sampled windows)
      - 11,626 cells, 4,377 macros
      - 57.3%
+   * - spares-1
+     - spare clusters on the floorplan, 88 clusters at pitch 26 um, rule 24 um
+     - 72,794
+     - 208.170 x 138.780
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 202.7 um2 of spares
+     - 1.87% spare share
+   * - spares-3
+     - spare clusters after review, 89 clusters, rule 21 um; placed and checked
+     - 72,794
+     - 208.170 x 138.780
+     - 83.0 (placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 205.0 um2 of spares
+     - 1.90% spare share
+   * - route-15
+     - release 2.0 block routed, ECO stage repairing only misses
+     - 72,794
+     - 208.170 x 138.780
+     - 63.8
+     - 0
+     - +2.2 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 11,640 cells, 205 spares, 4,377 macros
+     - 58.1%
+   * - eco-18
+     - ECO stage repairing setup to 90 ps
+     - 72,794
+     - 208.170 x 138.780
+     - 91.4
+     - 0
+     - +2.2 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 11,640 cells, 205 spares, 4,377 macros
+     - 58.1%
+   * - signoff-14
+     - sign-off of eco-18's block with ``--record``, SIGNOFF PASS
+     - 72,794
+     - 208.170 x 138.780
+     - 91.4
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,640 cells, 205 spares, 4,377 macros
+     - 58.1%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -755,3 +810,7 @@ ran the ECO's configuration with ``--record`` on eco-r16-4's block, and
 ``make eco-own-checks`` on it; the figures of release 1.1's configuration
 stay those of signoff-10. signoff-13 is the release run of release 1.2 from a
 clean checkout of 88750ec, which judges both blocks.
+
+``spares-1.rst`` records release 2.0: the spare clusters on the floorplan
+(spares-1 to spares-3), the block routed (route-15), the ECO stage's setup
+repair (eco-18) and its sign-off (signoff-14).
