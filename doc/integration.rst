@@ -12,11 +12,13 @@ document gives what happens at each port, and the SCUTUM-ATTN specification
 gives the design.
 
 Every figure taken from a run names that run. These notes describe release
-1.2, the routed block of release 1.1 with one functional ECO (section
-Changes in release 1.2). Its figures come from signoff-12 on the ECO block.
-Figures of release 1.1 from signoff-10, and of release 1.0 from signoff-7
-and signoff-8, are named as such and were not measured again where the ECO
-or the clock tree cannot change them.
+2.0, the block rebuilt from synthesis with the function of release 1.2 in
+its RTL and 89 clusters of spare cells (section Changes in release 2.0).
+Its figures come from signoff-14, the sign-off command with ``--record`` on
+the block in ``build/flow`` and its views from ``make views``, which gave
+SIGNOFF PASS with 30 checks passed, and from the project's own checks on the
+same block. Figures of release 1.2 (signoff-12) and of earlier releases are
+named as such.
 
 Outline and pins
 ----------------
@@ -45,8 +47,8 @@ Every signal pin is a box 24 nm wide and 192 nm deep from the die edge,
 centred on a 48 nm track. The pins of each edge are spread evenly over the span
 in the table, in the order given, from west to east on the north and south
 edges and from south to north on the west and east edges. The counts were read
-from the final database of signoff-6, 413 signal pins in all; the pin plan
-is unchanged since, and ``make check-lef`` holds the views of signoff-7 to it.
+from the final database of signoff-6, 413 signal pins in all. The pin plan
+is unchanged since, and ``make check-lef`` held the LEF of signoff-14 to it.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +129,9 @@ The figures below come from the project's clock tree report
 (``make clock-tree-report``) on the final block, timed one corner at a time
 with the SPEF of the hand-off views. Insertion delay is the mean arrival over
 every register of the clock. The port registers are the 400 registers on
-``core_clk`` ports and the 20 on ``ring_clk`` ports.
+``core_clk`` ports and the 21 on ``ring_clk`` ports.
 
-.. list-table:: Insertion delay and skew in ps, signoff-10
+.. list-table:: Insertion delay and skew in ps, signoff-14
    :header-rows: 1
 
    * - clock
@@ -140,50 +142,51 @@ every register of the clock. The port registers are the 400 registers on
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 278.5
-     - 255.6 to 301.2
-     - 45.6
-     - 13.6
+     - 273.9
+     - 244.8 to 301.6
+     - 56.7
+     - 20.7
    * - ``core_clk``
      - TT
-     - 213.0
-     - 194.8 to 228.8
-     - 34.1
-     - 9.5
+     - 208.2
+     - 186.8 to 228.0
+     - 41.1
+     - 12.4
    * - ``core_clk``
      - FF
-     - 176.4
-     - 160.0 to 188.6
-     - 28.6
-     - 11.2
+     - 171.7
+     - 154.2 to 187.3
+     - 33.2
+     - 10.9
    * - ``ring_clk``
      - SS
-     - 85.6
-     - 80.5 to 89.4
-     - 8.9
-     - 4.7
+     - 85.4
+     - 80.1 to 92.3
+     - 12.2
+     - 5.3
    * - ``ring_clk``
      - TT
-     - 63.8
-     - 58.8 to 67.5
-     - 8.7
-     - 4.6
+     - 64.1
+     - 58.7 to 71.1
+     - 12.4
+     - 5.4
    * - ``ring_clk``
      - FF
-     - 52.1
-     - 46.9 to 55.9
-     - 9.0
-     - 4.7
+     - 52.7
+     - 47.1 to 60.2
+     - 13.1
+     - 5.6
 
-The worst clock-pin slew of the registers is 52.2 ps at SS, 39.9 ps at TT and
-37.4 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
-into 29.9 ps from the port to the root buffer's output, 152.1 ps of trunk,
-27.3 ps in the clock gates, 32.1 ps of balance cells and 37.1 ps of leaf
-(means over every register, signoff-10). The SRAM clock pins arrive about
-35 ps ahead of the registers, at 243.7 ps on average at SS, 187.0 ps at TT
-and 155.4 ps at FF, and the registers that capture ``kv_data`` about 20 ps
-ahead. The insertion delay fell by 65 ps at SS from release 1.0, so a top
-balanced to the views of release 1.0 must be balanced again.
+The worst clock-pin slew of the registers is 51.7 ps at SS, 40.0 ps at TT and
+34.7 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
+into 29.8 ps from the port to the root buffer's output, 144.3 ps of trunk,
+27.4 ps in the clock gates, 36.4 ps of balance cells and 36.0 ps of leaf
+(means over every register, signoff-14). The SRAM clock pins arrive about
+33 ps ahead of the registers at SS, at 241.1 ps on average at SS, 184.6 ps
+at TT and 153.2 ps at FF. The insertion delay is 4.7 to 4.8 ps shorter than
+that of release 1.2 (278.6, 213.0 and 176.4 ps, signoff-12), and the block's
+Liberty models are new, so a top balanced to the views of release 1.2 or
+earlier must be balanced again.
 
 Port budgets
 ------------
@@ -266,38 +269,32 @@ Path of out_ready
 Every data input and output is registered at its edge, and ``kv_ready`` and
 ``query_ready`` come straight from flip-flops. ``out_ready`` is the exception,
 because a registered ready would repeat or drop beats. From its pin it passes
-the port buffer and one hold buffer into the load logic of the output FIFO.
-The east register loads when ``out_valid`` is low or ``out_ready`` is high,
-and the FIFO pops when it loads and is not empty. Within the same cycle the
-path ends at the nine endpoints below. The slacks were timed at SS on the
-final block of signoff-7 (release 1.0) with the SS SPEF of its views and
-the full 590 ps outside. They were not measured again for release 1.1, whose
-worst port path from ``out_ready`` has +139.3 ps at SS (signoff-10,
-``make worst-paths``).
+the port buffer, and on most paths one hold buffer, into the load logic of
+the output FIFO. The east register loads when ``out_valid`` is low or
+``out_ready`` is high, and the FIFO pops when it loads and is not empty.
+Within the same cycle the path ends at the nine endpoints below.
 
 .. list-table::
    :header-rows: 1
 
    * - endpoint in ``u_output_stage/u_fifo``
      - function
-     - setup slack at SS
    * - ``count[3:0]``
      - FIFO fill count, which sets the global stall in the next cycle
-     - +125.5 ps (``count[3]``)
    * - ``u_data_gate/u_icg`` enable
      - clock gate of the 64 ``out_data`` registers
-     - +180.9 ps
    * - ``read_pointer[2:0]``
      - FIFO read pointer
-     - +201.3 ps
    * - ``out_valid``
      - east valid register
-     - +272.2 ps
 
-The worst hold path from ``out_ready`` (to ``out_valid``) has 83.1 ps of
-slack at SS with 0 ps outside (signoff-7). The writeback unit must therefore deliver ``out_ready``
-from its own register within the 590 ps budget, counted from the mean clock
-arrival at the block's registers.
+The worst setup path from ``out_ready``, to ``count[3]``, has +131.2 ps of
+slack at SS with the full 590 ps outside (signoff-14, ``make worst-paths``).
+The worst hold path, to ``count[0]``, has +51.2 ps at SS with 0 ps outside
+(signoff-14, the ``func`` hold report of ``make views``). The slacks of the
+other endpoints were not reported for release 2.0. The writeback unit must
+therefore deliver ``out_ready`` from its own register within the 590 ps
+budget, counted from the mean clock arrival at the block's registers.
 
 Resets
 ------
@@ -329,10 +326,11 @@ the reset value of ``CONTROL``, so a core released first starts with the
 engine enabled and can take transfers while the ring is still in reset, and
 it follows ``CONTROL`` again two or three ``core_clk`` cycles after
 ``ring_rst_n`` rises. Release 1.1 required ``core_rst_n`` to be released no
-earlier than ``ring_rst_n`` (finding R16 of the SCUTUM-ATTN design review);
-release 1.2 removes that order. At power-up the neighbours must still ignore
-``kv_ready``, ``query_ready`` and ``out_valid`` until the internal core reset
-has acted, three ``core_clk`` cycles after ``core_rst_n`` falls.
+earlier than ``ring_rst_n`` (finding R16 of the SCUTUM-ATTN design review).
+Release 1.2 removed that order, and release 2.0 has the same logic in its
+RTL. At power-up the neighbours must still ignore ``kv_ready``,
+``query_ready`` and ``out_valid`` until the internal core reset has acted,
+three ``core_clk`` cycles after ``core_rst_n`` falls.
 
 You can reset either domain alone. After a core reset alone, the north, west
 and east neighbours must restart at a block or packet boundary, and the
@@ -357,11 +355,11 @@ which the functional timing assumes.
      - clock
      - flops in each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+   * - 0 to 3, 5 to 8, 10 to 13
      - ``core_clk``
      - 874
      - not inverted
-   * - 14
+   * - 4, 9, 14
      - ``core_clk``
      - 875
      - inverted
@@ -370,13 +368,16 @@ which the functional timing assumes.
      - 109
      - inverted
 
-The flop counts come from the chain list of signoff-7. Every flop
-drives the next scan input from its inverted output, so a chain inverts its
-data once per flop. The chains are reordered after the clock tree, leaf net by
-leaf net, so that nearly every link joins two flops on one clock leaf. The
-reordering keeps each chain's flops, so the counts stand. The flow writes the
-order and the inversion of every flop to ``build/flow/reports/scan_chains.txt``,
-which your pattern generation needs.
+The counts come from the chain list of the release 2.0 block, 13,222 flops
+in all, and ``make check-scan`` flushed every chain of it (signoff-14). Every
+flop drives the next scan input from its inverted output, so a chain inverts
+its data once per flop. The chains are reordered after the clock tree, leaf
+net by leaf net, so that nearly every link joins two flops on one clock leaf.
+The flow writes the order and the inversion of every flop to
+``build/flow/reports/scan_chains.txt``, which your pattern generation needs.
+The chains were stitched again for release 2.0, so the chain lists of earlier
+releases do not apply. The 178 spare flip-flops (section Spare cells) are on
+no chain.
 
 Configuration ring
 ------------------
@@ -397,23 +398,23 @@ activity of the testbench's workload run (``+test=workload``, seed 1, 58.5 us
 of ``core_clk`` at 1.176 ns). That run has no cell delays, so glitch power is
 left out.
 
-.. list-table:: Power on the workload run in mW, signoff-10
+.. list-table:: Power on the workload run in mW, signoff-14
    :header-rows: 1
 
    * - part
      - power
    * - clock network
-     - 4.78
+     - 4.86
    * - sequential cells
-     - 5.56
+     - 5.57
    * - combinational cells
-     - 7.26
+     - 7.32
    * - SRAM macros, from their own Liberty views
      - 31.07
    * - total
-     - 48.66
+     - 48.81
 
-Of the total, 40.59 mW is internal power, 6.91 mW switching and 1.16 mW
+Of the total, 40.69 mW is internal power, 6.96 mW switching and 1.17 mW
 leakage. The macros take 64%. Their power is that of the platform's SRAM
 abstracts and is not characterized, so every power figure is an estimate.
 Earlier limits added a fixed 15 mW to the macros on top of their own views
@@ -479,16 +480,16 @@ The block's limit is a static drop of 3% per rail from the feed points, at
      - worst drop
      - where
    * - VDD
-     - 1.61% (11.3 mV), signoff-10
+     - 1.61% (11.3 mV), signoff-14
      - ingress SRAM ``u_kv_ingress/u_pool/g_slice[0]`` at (19.246, 111.408)
    * - VSS
-     - 1.56% (10.9 mV), signoff-10
+     - 1.56% (10.9 mV), signoff-14
      - the same SRAM
 
 The drops of the block and of your grid add, so the chip's IR-drop limit
 must be shared between the two levels. If the chip's limit is also 3% per
 rail, your grid over the block may drop at most what the block leaves (1.39%
-VDD and 1.44% VSS at signoff-10).
+VDD and 1.44% VSS at signoff-14).
 
 SRAM timing view
 ----------------
@@ -562,16 +563,19 @@ Hand-off views
 --------------
 
 ``make views`` (script ``flow/views.tcl``) writes every view of the
-release 1.2 block into ``build/flow/views``, and ``make signoff`` builds them
-too; ``make views`` writes those of release 1.1's block into
-``build/flow/views`` in the same way. Each corner and mode is written in an
-OpenROAD session of its own, so a fast view carries fast delays only. The
-committed copies of the LEF and of the four Liberty models of release 1.2
-are in ``handoff/`` (``scutum_attn.lef``, ``scutum_attn_SS_early.lib``,
+release 2.0 block into ``build/flow/views``, and ``make signoff`` builds them
+too. Each corner and mode is written in an OpenROAD session of its own, so a
+fast view carries fast delays only. The committed copies of the LEF and of
+the four Liberty models of release 2.0 are in ``handoff/``
+(``scutum_attn.lef``, ``scutum_attn_SS_early.lib``,
 ``scutum_attn_SS_late.lib``, ``scutum_attn_FF_early.lib``,
-``scutum_attn_FF_late.lib``), and those of release 1.1 in
-``handoff/release-1.1/``. The table names the files of the release 1.2
-block in ``build/flow/views``.
+``scutum_attn_FF_late.lib``), with the list of spare cells
+(``scutum_attn_spares.tsv``). In signoff-14 each of them equalled the file
+built from the block. Those of release 1.2 are in ``handoff/release-1.2/``
+and those of release 1.1 in ``handoff/release-1.1/``. The LEF is the same
+file in all three releases, and the Liberty models of release 2.0 replace
+the older ones. The table names the files of the release 2.0 block in
+``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
@@ -738,8 +742,8 @@ What the top must do
 * Connect each port on its own edge at the positions above.
 * Balance ``core_clk`` and ``ring_clk`` into the block by the insertion
   delays of section Clocks, at every corner.
-* Read each corner's late Liberty model with ``read_liberty -max`` and its
-  early model with ``read_liberty -min``.
+* Read each corner's late Liberty model of release 2.0 with
+  ``read_liberty -max`` and its early model with ``read_liberty -min``.
 * Keep every port within its budget in both modes, counted from the mean
   clock arrival at the block's registers, with at least a
   ``BUFx2_ASAP7_75t_L`` driving each input and at most 5 fF on each output.
@@ -747,7 +751,7 @@ What the top must do
 * Run both clocks during reset, hold each reset for its minimum length, and
   at power-up apply both resets before ``core_rst_n`` is released.
 * Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
-  with the ECO's chain list (``build/flow/reports/scan_chains.txt``).
+  with the chain list of release 2.0 (``build/flow/reports/scan_chains.txt``).
 * Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.
 * Run M8 straps over the block at the assumed positions, feed every M7
   crossing, and keep the drop in your grid within your share of the chip's
@@ -757,22 +761,86 @@ What the top must do
 * Treat the SRAM cells of the GDS as abstracts, because the platform has no
   layout for them.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is built by the flow from synthesis, with no ECO. Its RTL holds
+the reset order change of release 1.2 (section Changes in release 1.2), so
+the resets behave as in release 1.2, and the four-state reset check passes
+with either release order on the RTL and on the final netlist (signoff-14).
+The boundary is unchanged: the same ports, pin plan, outline and clock pins,
+the same SDC, and a LEF abstract that is byte for byte that of release 1.2.
+Everything inside was placed and routed again, so the Liberty models, the
+netlist, the SPEF and the scan chain list are new.
+
+The block carries 89 clusters of spare cells, placed before global
+placement (section Spare cells). They add 205.0 um2 of cells and raise the
+utilization of the core, taps included, from 57.38% to 58.10%
+(``make cell-report``, signoff-14).
+
+The flow's timing ECO stage, which repairs the routed block before the GDS
+is written, now repairs every setup endpoint below +90 ps at SS, where it
+used to repair failing endpoints only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (signoff-14)
+     - release 1.2 (signoff-12)
+   * - setup at SS
+     - +91.4 ps
+     - +88.9 ps
+   * - hold at SS, TT and FF, both modes
+     - +13.6, +9.3, +3.3 ps
+     - +6.0, +5.3, +1.15 ps
+   * - ``core_clk`` insertion at SS, TT and FF
+     - 273.9, 208.2, 171.7 ps
+     - 278.6, 213.0, 176.4 ps
+   * - ``core_clk`` register skew at SS, TT and FF
+     - 56.7, 41.1, 33.2 ps
+     - 45.6, 34.1, 28.7 ps
+   * - port registers to the mean at SS, TT and FF
+     - 20.7, 12.4, 10.9 ps
+     - 13.6, 9.5, 11.2 ps
+   * - power at TT, workload run
+     - 48.81 mW, clock network 4.86 mW
+     - 48.66 mW, clock network 4.78 mW
+   * - static IR drop
+     - 1.61% VDD, 1.56% VSS
+     - 1.61% VDD, 1.56% VSS
+   * - wire, vias
+     - 452,822 um, 795,942
+     - 445,866 um, 784,624
+
+The setup figure is that of the sign-off command. The project's own timing
+of the same views (``make worst-paths``) reads its worst setup endpoint at
+SS as the input ``kv_data[113]`` at +85.6 ps, and the difference was not
+traced.
+
+Three targets stay open, as in release 1.2. The ``core_clk`` register skew
+at SS is 56.7 ps against at most 45 ps, the clock network draws 4.86 mW at
+TT against a target below 4.47 mW, and the total power at TT is 48.81 mW
+against at most 48.55 mW. The skew lies inside the block and is already in
+its timing. It does not move the port budgets, because the port registers
+stay within 20.7 ps of the mean clock arrival.
+
 Changes in release 1.2
 ----------------------
 
-The boundary of the block is unchanged: the same ports, pin positions and
+Release 1.2 was the routed block of release 1.1 with one functional ECO.
+The boundary of the block was unchanged: the same ports, pin positions and
 LEF abstract (identical to release 1.1's), the same clock pins and the same
-SDC. The Liberty models differ from release 1.1's by fractions of a
+SDC. The Liberty models differed from release 1.1's by fractions of a
 picosecond (insertion delay at SS 278.6 ps against 278.5 ps), because two
 flops joined one clock leaf.
 
-Inside, ``ring_rst_n`` now also drives a two-flip-flop synchronizer in the
+Inside, ``ring_rst_n`` also drives a two-flip-flop synchronizer in the
 core (``u_config_ring/u_ring_reset_core_sync``) behind its port buffer, and
 while its output is low the core uses the reset value of ``CONTROL`` for
 engine enable and status clear (``u_config_ring/u_control_select``). At
 power-up you may release the two resets in either order, once both have
-been low (section Resets). The two new flops are on scan chain 9, which now
-holds 876 flops, between ``u_core_reset_sync/stage1`` and
-``u_core_reset_sync/q``; use the chain list of the ECO
-(``build/flow/reports/scan_chains.txt``). Every release 1.1 cell keeps its
-place, and 7 cells stand on former fill.
+been low (section Resets). In release 1.2 the two new flops were on scan
+chain 9, which held 876 flops, between ``u_core_reset_sync/stage1`` and
+``u_core_reset_sync/q``. Every release 1.1 cell kept its place, and 7 cells
+stood on former fill.
