@@ -173,3 +173,17 @@ ps against 301.2 ps) and the earliest 10.8 ps earlier (244.8 ps against
 255.6 ps), and the balancing step's last pass left a branch 20 ps off its
 target. Clock power is 4.86 mW against 4.78 mW, and total power 48.81 mW
 against 48.66 mW. Neither cause was traced further in this release.
+
+The ECO stage's own test, ``make check-eco``, was then run on the routed
+block of eco-18's build and failed. On the copy with the planted setup miss
+(1,191 cells swapped from SLVT to LVT, worst setup -5.3 ps), the repair to
+90 ps tried to buffer a 28-load net and stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_key_unpack/u_core/u_payload/place17635/Y' and net 'u_key_unpack/u_core/u_payload/net17634' at grid (23655, 53865): found route to 1 pins, expected 28
+
+The repair run and the moved-cell fault run both stopped there, so the
+other stop tests did not run. The released block's own repair only resized
+cells. The failure stays open; repair without buffering in the stage is the
+likely fix and was not tried.

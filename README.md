@@ -218,6 +218,15 @@ reads in place. Python 3 with pytest runs the model tests.
   difference was not traced.
 - The ECO stage's setup target of 90 ps was set after the routed block read
   +63.8 ps. Its 0.5 ps tolerance and TNS rule are as in release 1.1.
+- `make check-eco` fails on the release 2.0 block: on the copy with the
+  planted setup miss (1,191 cells swapped from SLVT to LVT, worst setup -5.3
+  ps), the stage's repair to 90 ps stops with `RSZ-0074` (no tree from the
+  global routes for the 28-load net `u_key_unpack/u_core/u_payload/net17634`)
+  when it tries to buffer that net, in both the repair run and the
+  moved-cell fault run. On the released block the same repair only resized
+  cells and did not stop. The target is not part of `make signoff` and was
+  not fixed in this release; the stage's repair without buffering is the
+  likely fix.
 - The spare plan has not been exercised by a metal-only fix: the rules of
   R25 and R28 to R30 stand in the specification and integration notes with
   no trial ECO, and the distance rule rests on Liberty tables and Elmore
