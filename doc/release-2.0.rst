@@ -43,7 +43,11 @@ The figures come from signoff-14: the sign-off command with ``--record`` on
 the block that ``make views`` built in ``build/flow`` at commit d91c673,
 which gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and
 record not applicable; faults 11 of 11, rebuilt 6 of 6), and ``make
-own-checks`` on that block, all passing. RELEASE_RUN_SENTENCE
+own-checks`` on that block, all passing. The first release run, signoff-15,
+a clean ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` of d91c673,
+rebuilt the same block (its DEF equal to signoff-14's) but failed the
+``record`` check alone, because that commit still held release 1.2's record;
+signoff-14's record was committed after it.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +98,7 @@ own-checks`` on that block, all passing. RELEASE_RUN_SENTENCE
    * - time to build the block from synthesis to GDS
      - 22 min for the ECO on release 1.1's block (66 min for release 1.1's
        flow)
-     - FLOW_TIME
+     - 64 min (release run signoff-15)
 
 Three targets are missed and stay open: register skew at SS, clock power and
 total power. Only the flow as released was run for them; the README's open

@@ -34,7 +34,12 @@ The figures below come from run signoff-14 at commit d91c673: the sign-off
 command with `--record` on the block that `make views` built in
 `build/flow`, which gave SIGNOFF PASS (30 checks passed; frozen, antenna,
 levels and record not applicable; faults 11 of 11, rebuilt 6 of 6), and
-`make own-checks` on that block, all passing. RELEASE_RUN_SENTENCE
+`make own-checks` on that block, all passing. The first release run,
+signoff-15, a clean `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` of
+d91c673, rebuilt the same block (its DEF equal to signoff-14's) but failed
+the `record` check alone, because that commit still held release 1.2's
+record (232 excepted endpoints against 228 recorded); signoff-14's record
+was committed after it.
 Three targets of release 2.0 are missed and stay open (see Open items):
 register skew at SS (56.7 ps against release 1.2's 45.6 ps), clock power
 (4.86 mW against 4.78 mW) and total power (48.81 mW against 48.66 mW plus
@@ -87,7 +92,8 @@ and 54.71% with them.
 The stage runs of release 2.0 are recorded in `runs/spares-1.rst` and
 `runs/table.rst`. Timing rests on the SRAM macros' typical-only view, so
 every slack figure through them is an estimate, and so are the power and
-IR-drop figures. The flow from synthesis to GDS took FLOW_TIME.
+IR-drop figures. The flow from synthesis to GDS took 64 min in the release
+run signoff-15 on eight threads, against 66 min for release 1.1 (signoff-11).
 
 ## The clock tree and hold repair
 
