@@ -47,7 +47,12 @@ own-checks`` on that block, all passing. The first release run, signoff-15,
 a clean ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` of d91c673,
 rebuilt the same block (its DEF equal to signoff-14's) but failed the
 ``record`` check alone, because that commit still held release 1.2's record;
-signoff-14's record was committed after it.
+signoff-14's record was committed after it. The release commit is 834136d. Its release
+run, signoff-16, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a
+clean checkout of that commit with an empty build folder, rebuilt the block
+from synthesis (its DEF equal to signoff-14's) and gave SIGNOFF PASS (31
+checks passed; record 23 of 23, faults 11 of 11, rebuilt 6 of 6), with
+every own check passing, in 119 minutes, and no committed file changed.
 
 .. list-table::
    :header-rows: 1

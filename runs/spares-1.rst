@@ -187,3 +187,23 @@ The repair run and the moved-cell fault run both stopped there, so the
 other stop tests did not run. The released block's own repair only resized
 cells. The failure stays open; repair without buffering in the stage is the
 likely fix and was not tried.
+
+Runs signoff-15 and signoff-16: release runs
+--------------------------------------------
+
+signoff-15, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean
+checkout of d91c673, rebuilt the block from synthesis to GDS in 64 min with
+a DEF equal to signoff-14's, and every own check passed, but the command
+failed its ``record`` check:
+
+.. code-block:: text
+
+   FAIL  record       22 of 23 items passed, 0 s
+           fail excepted_endpoints: 232, recorded as 228 (within 0.02)
+
+That commit still held release 1.2's record; signoff-14's record had been
+written after it. signoff-16 ran the same in a clean checkout of 834136d,
+which holds the new record, and gave SIGNOFF PASS with 31 checks passed
+(record 23 of 23, faults 11 of 11, rebuilt 6 of 6), a DEF again equal to
+signoff-14's, every own check passing, and no committed file changed, in
+119 minutes.

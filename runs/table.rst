@@ -758,6 +758,28 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on the sampled windows)
      - 11,640 cells, 205 spares, 4,377 macros
      - 58.1%
+   * - signoff-15
+     - first release run at d91c673 from a clean checkout; only ``record`` failed (release 1.2's record in that commit)
+     - 72,794
+     - 208.170 x 138.780
+     - 91.4
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,640 cells, 205 spares, 4,377 macros
+     - 58.1%
+   * - signoff-16
+     - release run of release 2.0 at 834136d from a clean checkout, SIGNOFF PASS
+     - 72,794
+     - 208.170 x 138.780
+     - 91.4
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,640 cells, 205 spares, 4,377 macros
+     - 58.1%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -813,4 +835,5 @@ clean checkout of 88750ec, which judges both blocks.
 
 ``spares-1.rst`` records release 2.0: the spare clusters on the floorplan
 (spares-1 to spares-3), the block routed (route-15), the ECO stage's setup
-repair (eco-18) and its sign-off (signoff-14).
+repair (eco-18), its sign-off (signoff-14) and the release runs
+(signoff-15, which failed the record check alone, and signoff-16).

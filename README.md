@@ -40,6 +40,14 @@ d91c673, rebuilt the same block (its DEF equal to signoff-14's) but failed
 the `record` check alone, because that commit still held release 1.2's
 record (232 excepted endpoints against 228 recorded); signoff-14's record
 was committed after it.
+Release 2.0 is commit 834136d. Its release run, signoff-16, `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean checkout of that commit with
+an empty build folder, rebuilt the block from synthesis (its DEF equal to
+signoff-14's) and gave SIGNOFF PASS (31 checks passed; record 23 of 23,
+faults 11 of 11, rebuilt 6 of 6), with every own check passing
+in 119 minutes, and no committed file changed, the pictures included. Later
+commits change documents only. CI passed on clean clones of d91c673 and
+834136d.
 Three targets of release 2.0 are missed and stay open (see Open items):
 register skew at SS (56.7 ps against release 1.2's 45.6 ps), clock power
 (4.86 mW against 4.78 mW) and total power (48.81 mW against 48.66 mW plus
