@@ -143,9 +143,9 @@ specification, section Ingress buffer. It is also low while ``CONTROL`` bit 0
 (engine enable) is 0 and while the core is in reset.
 
 With neither side stalling, and a key block and its value block that together
-take at most 128 beats (residual widths that average 7 bits or less), the block
-takes a key block and its value block every 256 ``core_clk`` cycles at 8 lanes
-(every 128 at 16).
+take at most 128 beats (126 beats at an average residual width of 7 bits), the
+block takes a key block and its value block every 256 ``core_clk`` cycles at 8
+lanes (every 128 at 16).
 
 West port
 ---------
@@ -162,8 +162,9 @@ every later west word. The first key block of a head waits in the same way
 until its slot is ready.
 
 ``query_ready`` is also low while ``CONTROL`` bit 0 is 0 and while the core is
-in reset. While blocks run, the query element stream delays a load by at most
-one cycle in eight at 8 lanes (one in four at 16).
+in reset. ``query_ready`` is low in the cycle after each descriptor word, and
+the element stream's fixed read slot delays a load by at most one cycle in
+eight at 8 lanes (one in four at 16), whether or not blocks run.
 
 East port
 ---------
@@ -280,20 +281,25 @@ with gaps between them, but not inside them.
 Every byte is forwarded to ``ring_out`` two ``ring_clk`` cycles after it
 arrives (a byte sampled at edge n leaves the output register at edge n+2), with ``ring_out_valid`` following ``ring_in_valid``. A write or read
 whose hop count is not zero leaves with the hop count less one. A write or
-read whose hop count is zero is served here and leaves as a reply. A write
-updates the register and leaves with its data unchanged, and a read leaves
-with the register's value as its data. Replies and passes leave unchanged.
+read whose hop count is zero is served here and leaves as a reply with hop
+count 0 (byte 0 is 0xC0). A write updates the register and leaves with its
+data unchanged, and a read leaves with the register's value as its data.
+Replies and passes leave unchanged.
 
-Byte 0 is changed as it passes, before the rest of the packet is seen. The
-register is written, or its value put into byte 2, only when byte 2 arrives,
-so a run cut short after byte 0 or byte 1 changes no register, although its
-byte 0 may already have left changed. A run that is already under way when
-the ring reset ends is forwarded unchanged, and framing starts with the next
-byte that follows a cycle with ``ring_in_valid`` low.
+Byte 0 of a write or read leaves changed only when bytes 1 and 2 follow it
+directly, so a run cut short after byte 0 or byte 1 leaves unchanged and
+changes no register. Framing starts again with the first byte after the ring
+reset ends, even in the middle of a run, so keep ``ring_in_valid`` low in the
+two ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
-A write to ``CONTROL`` reaches the core within eight ``core_clk`` cycles after
-the ``ring_clk`` edge that takes its byte 2, and ``kv_ready`` and
-``query_ready`` follow in the next cycle.
+A write to ``CONTROL`` changes the register at the second ``ring_clk`` edge
+after the one that takes its byte 2. The new bits reach the core within three
+``core_clk`` cycles after that, and ``kv_ready`` and ``query_ready`` follow in
+the next cycle.
+
+You can stop ``ring_clk`` between packets while the core runs. The core keeps
+the last ``CONTROL``, and a pending snapshot completes once the clock runs
+again.
 
 .. list-table:: Ring registers
    :header-rows: 1
@@ -317,7 +323,8 @@ the ``ring_clk`` edge that takes its byte 2, and ``kv_ready`` and
      - ``SNAPSHOT``
      - RW
      - 0x00
-     - a write requests a snapshot, and bit 0 reads 1 while one is pending
+     - a write of any value requests a snapshot, bit 0 reads 1 while one is
+       pending, and bits 7:1 read as 0
    * - 0x03
      - ``STATUS``
      - R

@@ -464,8 +464,9 @@ in any other cycle in which the loader does not write.
 The loader writes only outside the fixed read slot, except while the stall is
 high, when no read is issued and the loader may use every cycle. It has a
 one-word holding register, because ``query_ready`` is registered. A query load therefore never
-delays a block, and a block never delays a load by more than one cycle in
-4 S.
+delays a block. The fixed read slot delays a load by at most one cycle in
+4 S, whether or not blocks run, and ``query_ready`` is also low in the cycle
+after each descriptor word.
 
 Each slot is empty, ready or in use. A load waits (``query_ready`` low after
 its descriptor word) until its slot is empty, writes the 32 words and makes
