@@ -270,7 +270,9 @@ handoff:
 # Each corner is timed flat in a session of its own from the views' SPEF, and
 # both of its models are compared with it. The check must then fail on a copy
 # of the late SS model with one setup value moved by 40 ps, and on a copy of
-# the early SS model with the earliest out_valid rise moved 30 ps later.
+# the early SS model with the earliest out_valid rise moved 30 ps later, and
+# the models' constraints must refuse a copy of constraints/func.sdc without
+# the case analysis on scan_en that they leave out.
 LIBERTY_DIR := $(BUILD_DIR)/checks/liberty
 FLAT := QT_QPA_PLATFORM=offscreen timeout 1800 openroad -exit -no_init -threads $(NUM_CORES)
 check-liberty: | $(LOGS)
@@ -294,7 +296,9 @@ check-liberty: | $(LOGS)
 	! python3 scripts/liberty_model.py check $(LIBERTY_DIR)/altered_SS_early.lib $(LIBERTY_DIR)/ports_SS.json --model early \
 	  > $(LIBERTY_DIR)/altered_SS_early.log 2>&1
 	grep "^FAIL out_valid clock-to-output core_clk" $(LIBERTY_DIR)/altered_SS_early.log
-	@echo "check-liberty: the early and late models agree with flat timing at SS and FF, and both altered copies failed"
+	! OUT=$(LIBERTY_DIR)/bad_constraints $(FLAT) tests/cases/bad_model_constraints.tcl > $(LIBERTY_DIR)/bad_constraints.log 2>&1
+	grep "read_model_constraints: 1 set_driving_cell lines and 0 case analyses on scan_en" $(LIBERTY_DIR)/bad_constraints.log
+	@echo "check-liberty: the early and late models agree with flat timing at SS and FF, and both altered copies and the constraints without the case analysis on scan_en failed"
 
 # Abstract against the pin plan and the top's supply straps
 # The check must then fail on a copy of the LEF with out_valid moved to the
@@ -338,10 +342,11 @@ clock-tree-report: $(CLOCK_TREE_ODB) | $(LOGS)
 	@echo "clock-tree-report: the slowed port register failed"
 
 # Worst paths of the routed block from the views' SPEF (after make views):
-# setup and the ports of each edge at SS in func, hold at FF in both modes
+# setup and the ports of each edge at SS in func, the paths from scan_en at
+# SS and FF in shift, and hold at FF in both modes
 .PHONY: worst-paths
 WORST_PATHS_DIR ?= $(BUILD_DIR)/reports
-WORST_PATHS_SESSIONS := SS:func FF:func FF:shift
+WORST_PATHS_SESSIONS := SS:func SS:shift FF:func FF:shift
 worst-paths: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(WORST_PATHS_DIR)
 	rm -f $(WORST_PATHS_DIR)/worst_paths.txt
@@ -356,8 +361,9 @@ worst-paths: $(BUILD_DIR)/6_final.odb
 
 # Hold misses by cause, before and after the clock tree step's hold repair,
 # in both modes at SS and FF, one corner a session
-# The last run must fail, in shift at FF with the kit's clock gate views,
-# which pass no rising edge to the gated registers while scan_en is high.
+# The last run must fail, in shift at FF with scan_en held at 1 and the kit's
+# clock gate views, which pass no rising edge to the gated registers while
+# scan_en is high.
 .PHONY: hold-report
 HOLD_BAD_DIR := $(BUILD_DIR)/checks/hold_kit_gates
 hold-report: $(BUILD_DIR)/8_cts.odb
@@ -370,9 +376,9 @@ hold-report: $(BUILD_DIR)/8_cts.odb
 	  done; \
 	done
 	mkdir -p $(HOLD_BAD_DIR)
-	! ODB=$(BUILD_DIR)/8_cts_tree.odb MODE=shift CORNERS=FF KIT_CLOCK_GATES=1 BUILD_DIR=$(HOLD_BAD_DIR) \
+	! ODB=$(BUILD_DIR)/8_cts_tree.odb MODE=shift CORNERS=FF SCAN_EN_HIGH=1 KIT_CLOCK_GATES=1 BUILD_DIR=$(HOLD_BAD_DIR) \
 	  $(CHECK) scripts/hold_report.tcl > $(HOLD_BAD_DIR)/kit_gates.log 2>&1
-	grep "^FAIL .* register clock pins have no clock arrival in shift at FF" $(HOLD_BAD_DIR)/kit_gates.log
+	grep "^FAIL .* register clock pins have no clock arrival in shift_scan_en_high at FF" $(HOLD_BAD_DIR)/kit_gates.log
 	@echo "hold-report: every register was clocked, and the kit's clock gate views failed"
 
 # Hold at the global routes against extraction

@@ -10,9 +10,10 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Shift mode holds scan_en high, so every flop loads its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high while the chains shift and falls for each capture cycle, so
+# it has no case analysis here: its paths to the flops' SE pins and the clock
+# gates' test enables are timed against its budget, and every flop is timed
+# through both its scan and its functional input.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -24,13 +24,6 @@ read_db $build/10_route.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 
-# Leave out the paths from scan_en
-# Hold is timed and repaired with scan_en released below, and both sign-off
-# modes hold it constant, so no path from it is timed there. The false path
-# is set before the first measurement, so that slack before and after repair
-# is measured the same way.
-set_false_path -from [get_ports scan_en]
-
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
@@ -198,7 +191,8 @@ if {$setup < $setup_target} {
 }
 
 # Repair hold with scan_en released
-# The scan links between flops then get their hold buffers.
+# The scan links between flops and the paths from scan_en, which switches in
+# the mode shift, then get their hold buffers.
 if {$hold < 0 || $shift_hold < 0} {
   unset_case_analysis [get_ports scan_en]
   set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -311,42 +305,84 @@ file delete -force $reports/11_eco_drc.rpt
 # the repair did not touch, whose old wire now blocks the pin's access to a
 # new neighbour. That net's wire is taken off and the routing started again,
 # up to three times.
-set route_tries 0
+proc route_changed_nets {last_pass} {
+  global block reports
+  set route_tries 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/11_eco_drc.rpt \
+        -droute_end_iter $last_pass \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    incr route_tries
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $route_tries > 3} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose net has no wire to take off"
+    }
+    puts "eco: DRT-1231 on $pin_name, wire of [$net getName] taken off, routing again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![file exists $reports/11_eco_drc.rpt]} {
+    error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
+  }
+  set report [open $reports/11_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  return $text
+}
+
+# Route again where markers are left
+# After a DRT-1231 restart the router left 24 shorts and end-of-line
+# markers between wires of its first try and old wires next to them, and
+# no later pass of the same run moved them (eco-19). Every net that a marker
+# names loses its wire and is routed again, up to twice. A marker that names
+# no net stops the stage.
+set marker_tries 0
 while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/11_eco_drc.rpt \
-      -droute_end_iter $last_pass \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
+  set text [route_changed_nets $last_pass]
+  set markers [regexp -all {violation type} $text]
+  puts "eco: $markers routing markers"
+  if {$markers == 0 || $marker_tries >= 2} {
     break
   }
-  incr route_tries
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $route_tries > 3} {
-    error $message
+  incr marker_tries
+  set marker_nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
   }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
+  if {[llength $marker_nets] == 0} {
+    error "eco: $markers routing markers name no net ($reports/11_eco_drc.rpt)"
   }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco: DRT-1231 on $pin_name, whose net has no wire to take off"
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: marker net $name is not in the block"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "eco: DRT-1231 on $pin_name, wire of [$net getName] taken off, routing again"
-  odb::dbWire_destroy [$net getWire]
+  puts "eco: wires of the [llength $marker_nets] nets that the markers name taken off, routing again"
 }
-if {![file exists $reports/11_eco_drc.rpt]} {
-  error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
-}
-set report [open $reports/11_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-puts "eco: $markers routing markers"
 if {$markers > 0} {
   error "eco: detailed routing left $markers markers ($reports/11_eco_drc.rpt)"
 }

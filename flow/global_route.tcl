@@ -40,15 +40,15 @@ unset_case_analysis [get_ports scan_en]
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 
-# Repair hold to 8 ps, without the paths from scan_en
+# Repair hold to 8 ps, the paths from scan_en included
 # The margin is the 99th percentile of the global routes' optimism against
 # the extracted routes at FF, over the endpoints that the global routes put
 # within 30 ps of a hold miss (route-estimate, make hold-estimate). The 15 ps
 # of release 1.0 cost 1,645 delay cells, most of them on scan links that the
 # global routes read within 3 ps of extraction. The ECO stage repairs the
-# few endpoints that extract worse than the margin. Both sign-off modes hold
-# scan_en constant, so its own paths are false here, as in the ECO stage.
-set_false_path -from [get_ports scan_en]
+# few endpoints that extract worse than the margin. scan_en switches in the
+# mode shift, so its paths to the SE pins and the clock gates' test enables
+# are repaired with the rest.
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]

@@ -4,7 +4,8 @@
 # for each corner and mode.
 
 # Read the clock gates without their fall arc's condition in shift
-# Otherwise scan_en at 1 leaves every gated register unclocked there.
+# This is how sign-off reads them. The session stops on a register without a
+# clock arrival in shift.
 if {$::env(MODE) eq "shift"} {
   source [file dirname [info script]]/../scripts/clock_gate_views.tcl
 }

@@ -5,7 +5,9 @@
 # register pair is placed on the clock tree by the last net that its two
 # clock paths share.
 # Usage: ODB=db MODE=func|shift CORNERS=SS|FF BUILD_DIR=dir [SPEF=file] [MARGIN=ps]
-#        [KIT_CLOCK_GATES=1] openroad -exit -no_init scripts/hold_report.tcl
+#        [SCAN_EN_FREE=1 | SCAN_EN_HIGH=1] [KIT_CLOCK_GATES=1]
+#        openroad -exit -no_init scripts/hold_report.tcl
+# SCAN_EN_HIGH holds scan_en at 1, as in the shift cycles themselves.
 source [file dirname [info script]]/clock_gate_views.tcl
 source [file dirname [info script]]/../flow/setup.tcl
 
@@ -22,6 +24,10 @@ set label $mode
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
   unset_case_analysis [get_ports scan_en]
   set label ${mode}_scan_en_free
+}
+if {[info exists ::env(SCAN_EN_HIGH)] && $::env(SCAN_EN_HIGH)} {
+  set_case_analysis 1 [get_ports scan_en]
+  set label ${mode}_scan_en_high
 }
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]

@@ -1,16 +1,22 @@
 # Port paths for the timing model
 
-# Read the functional constraints without input driving cells
+# Read the functional constraints without input driving cells and with
+# scan_en free
 # write_timing_model counts a port's driving cell into every arc of that
 # port, the clock port's included, so the model and its check read a copy of
 # constraints/func.sdc without set_driving_cell. set_drive 0 does not remove
-# a driving cell in OpenSTA.
-proc read_model_constraints {copy} {
-  set source [open constraints/func.sdc]
+# a driving cell in OpenSTA. The copy also leaves out the case analysis on
+# scan_en, so that the model has its setup and hold arcs: scan_en switches in
+# the mode shift, and a setup or hold value does not depend on the period.
+# The other arcs stay as they are, since scan_en only selects between the
+# flops' inputs and opens the clock gates.
+proc read_model_constraints {copy {sdc constraints/func.sdc}} {
+  set source [open $sdc]
   set lines [split [read $source] "\n"]
   close $source
   set kept {}
   set dropped 0
+  set freed 0
   foreach line $lines {
     if {[regexp {^\s*set_driving_cell\M} $line]} {
       if {[string index [string trimright $line] end] eq "\\"} {
@@ -19,13 +25,23 @@ proc read_model_constraints {copy} {
       incr dropped
       continue
     }
+    if {[regexp {^\s*set_case_analysis\M} $line]} {
+      if {![regexp {^\s*set_case_analysis 0 \[get_ports scan_en\]\s*$} $line]} {
+        error "read_model_constraints: unknown case analysis: $line"
+      }
+      incr freed
+      continue
+    }
     lappend kept $line
   }
+  if {$dropped == 0 || $freed != 1} {
+    error "read_model_constraints: $dropped set_driving_cell lines and $freed case analyses on scan_en in $sdc"
+  }
   set file [open $copy w]
-  puts $file "# constraints/func.sdc without set_driving_cell, for the timing model"
+  puts $file "# $sdc without set_driving_cell and with scan_en free, for the timing model"
   puts -nonewline $file [join $kept "\n"]
   close $file
-  puts "port_paths: $dropped set_driving_cell lines left out of $copy"
+  puts "port_paths: $dropped set_driving_cell lines and the case analysis on scan_en left out of $copy"
   read_constraints $copy
 }
 

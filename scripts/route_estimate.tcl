@@ -84,10 +84,9 @@ if {$unannotated > $floating} {
 puts "route_estimate: $unannotated drivers without parasitics, $floating drive nothing"
 
 # Release scan_en as the hold repair does
-# The repair holds the paths from scan_en false, since both sign-off modes
-# keep it constant.
+# The repair times the paths from scan_en too, since it switches in the mode
+# shift.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 suppress_message STA 1010
 
 # Write each endpoint's worst hold path at one corner

@@ -8,7 +8,7 @@ if {[llength $timing_corners] != 1} {
 set corner [lindex $timing_corners 0]
 set mode $::env(MODE)
 set session "$corner $mode"
-if {$session ni {{SS func} {FF func} {FF shift}}} {
+if {$session ni {{SS func} {SS shift} {FF func} {FF shift}}} {
   error "no worst-path section for $mode at $corner"
 }
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/6_final.odb"}]
@@ -167,6 +167,49 @@ if {$session eq "SS func"} {
   }
   puts $report ""
   puts "worst_paths: $groups edge and direction groups of ports"
+}
+
+# Paths from scan_en in shift
+# scan_en switches between the shift and the capture cycles, so it is timed
+# in the mode shift only, to the flops' SE pins and the clock gates' test
+# enables. Each endpoint counts once, at its worst path.
+if {$mode eq "shift"} {
+  puts $report "Paths from scan_en in $mode at $corner, slack in ps"
+  puts $report [format "%-6s %9s %8s %8s  %s" check endpoints failing worst "worst endpoint"]
+  set worst_paths {}
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      error "worst_paths: no $check path from scan_en in $mode at $corner"
+    }
+    set slacks [dict create]
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      if {![dict exists $slacks $end] || $slack < [dict get $slacks $end]} {
+        dict set slacks $end $slack
+      }
+    }
+    set failing 0
+    foreach slack [dict values $slacks] {
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+    set worst [lindex [worst_of $paths 1] 0]
+    set worst_end [get_full_name [get_property $worst endpoint]]
+    puts $report [format "%-6s %9d %8d %8.1f  %s" $check [dict size $slacks] $failing \
+      [get_property $worst slack] $worst_end]
+    puts [format "worst_paths: scan_en %s in %s at %s: %d endpoints, %d failing, worst %.1f ps at %s" \
+      $check $mode $corner [dict size $slacks] $failing [get_property $worst slack] $worst_end]
+    lappend worst_paths $check $delay $worst_end
+  }
+  puts $report ""
+  foreach {check delay end} $worst_paths {
+    puts $report "Worst $check path from scan_en in $mode at $corner"
+    write_path $report -path_delay $delay -format full_clock_expanded -from [get_ports scan_en] -to [get_pins $end]
+  }
 }
 
 # Hold at FF
