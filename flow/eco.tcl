@@ -18,7 +18,34 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   write_spef $build/10_route.spef
   exit
 }
-exec env ECO_EXTRACT=1 openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+
+# Repair and route in sessions of their own
+# After the router stopped with DRT-1231 and was started again in the same
+# session, it left 24 shorts and end-of-line markers near the changed cells,
+# and routing the nets that they named again in that session left the same
+# 24 (eco-19). So DRT-1231 ends the session: the net of the pin is added to
+# a list, and a new session repeats the repair, which gives the same result
+# at a fixed thread count, and takes that net's wire off with the touched
+# ones before it routes. At most three sessions are started again.
+if {![info exists ::env(ECO_SESSION)]} {
+  exec env ECO_EXTRACT=1 openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+  set retry_file $build/11_eco_retry_nets.txt
+  file delete -force $retry_file
+  for {set session 1} {1} {incr session} {
+    set failed [catch {
+      exec env ECO_SESSION=$session openroad -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+    } message options]
+    if {!$failed} {
+      break
+    }
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $session > 3} {
+      error "eco: session $session failed: $message"
+    }
+    puts "eco: session $session stopped on DRT-1231, starting session [expr {$session + 1}]"
+  }
+  exit
+}
 
 read_db $build/10_route.odb
 set ::clock_tree_built 1
@@ -281,13 +308,30 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+
+# Add the nets on which an earlier session's router stopped with DRT-1231
+set retry_nets 0
+if {[file exists $build/11_eco_retry_nets.txt]} {
+  set file [open $build/11_eco_retry_nets.txt]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of an earlier DRT-1231 is not in the block"
+    }
+    if {![dict exists $nets $name]} {
+      dict set nets $name $net
+      incr retry_nets
+    }
+  }
+  close $file
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed_cells] cells added or resized, [dict size $nets] nets to route again"
+puts "eco: [dict size $changed_cells] cells added or resized, [dict size $nets] nets to route again ($retry_nets after DRT-1231)"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 
 # Route the changed nets and stop on any marker
@@ -300,89 +344,44 @@ if {$test_fault eq "marker"} {
 }
 file delete -force $reports/11_eco_drc.rpt
 
-# Route again where a pin lost its access point
+# Stop the session where a pin lost its access point
 # On a routed block the router can stop with DRT-1231 on a pin of a net that
 # the repair did not touch, whose old wire now blocks the pin's access to a
-# new neighbour. That net's wire is taken off and the routing started again,
-# up to three times.
-proc route_changed_nets {last_pass} {
-  global block reports
-  set route_tries 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/11_eco_drc.rpt \
-        -droute_end_iter $last_pass \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    incr route_tries
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name] || $route_tries > 3} {
-      error $message
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: DRT-1231 on $pin_name, whose net has no wire to take off"
-    }
-    puts "eco: DRT-1231 on $pin_name, wire of [$net getName] taken off, routing again"
-    odb::dbWire_destroy [$net getWire]
+# new neighbour. That net goes on the list for the next session (above).
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc $reports/11_eco_drc.rpt \
+    -droute_end_iter $last_pass \
+    -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+    error $message
   }
-  if {![file exists $reports/11_eco_drc.rpt]} {
-    error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 on $pin_name, whose cell is not in the block"
   }
-  set report [open $reports/11_eco_drc.rpt]
-  set text [read $report]
-  close $report
-  return $text
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+    error "eco: DRT-1231 on $pin_name, whose net has no old wire to take off"
+  }
+  set file [open $build/11_eco_retry_nets.txt a]
+  puts $file [$net getName]
+  close $file
+  puts "eco: DRT-1231 on $pin_name, net [$net getName] listed for the next session"
+  exit 3
 }
-
-# Route again where markers are left
-# After a DRT-1231 restart the router left 24 shorts and end-of-line
-# markers between wires of its first try and old wires next to them, and
-# no later pass of the same run moved them (eco-19). Every net that a marker
-# names loses its wire and is routed again, up to twice. A marker that names
-# no net stops the stage.
-set marker_tries 0
-while {1} {
-  set text [route_changed_nets $last_pass]
-  set markers [regexp -all {violation type} $text]
-  puts "eco: $markers routing markers"
-  if {$markers == 0 || $marker_tries >= 2} {
-    break
-  }
-  incr marker_tries
-  set marker_nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni $marker_nets} {
-      lappend marker_nets $name
-    }
-  }
-  if {[llength $marker_nets] == 0} {
-    error "eco: $markers routing markers name no net ($reports/11_eco_drc.rpt)"
-  }
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: marker net $name is not in the block"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: wires of the [llength $marker_nets] nets that the markers name taken off, routing again"
+if {![file exists $reports/11_eco_drc.rpt]} {
+  error "eco: detailed routing wrote no marker report ($reports/11_eco_drc.rpt)"
 }
+set report [open $reports/11_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $markers routing markers"
 if {$markers > 0} {
   error "eco: detailed routing left $markers markers ($reports/11_eco_drc.rpt)"
 }

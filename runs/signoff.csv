@@ -7,19 +7,19 @@ scutum_attn,bench_query_block_cycles_over,0
 scutum_attn,bench_query_blocks_measured,37
 scutum_attn,bench_restart_latency_max,422
 scutum_attn,bench_restart_latency_min,357
-scutum_attn,cell_area_um2,11845.4
+scutum_attn,cell_area_um2,11846
 scutum_attn,core_area_um2,28145.1
 scutum_attn,die_area_um2,28889.8
 scutum_attn,excepted_endpoints,232
-scutum_attn,exceptions,10
-scutum_attn,hold_slack_ns,0.003255
+scutum_attn,exceptions,9
+scutum_attn,hold_slack_ns,0.002025
 scutum_attn,max_delays_ns,1.176
 scutum_attn,period_ns,1.176
-scutum_attn,power_mw,48.8147
-scutum_attn,setup_slack_ns,0.091371
+scutum_attn,power_mw,48.8182
+scutum_attn,setup_slack_ns,0.085749
 scutum_attn,synth_cells,72794
-scutum_attn,timed_endpoints,54600
-scutum_attn,wire_length_um,452822
+scutum_attn,timed_endpoints,67917
+scutum_attn,wire_length_um,452797
 scutum_attn_eco,bench_block_cycles_over,0
 scutum_attn_eco,bench_blocks_measured,154
 scutum_attn_eco,bench_cycles,48948

@@ -205,8 +205,12 @@ def input_figures(checks, delay):
     for check in checks:
         if check.get("target_clock_edge") != "rise":
             raise ValueError("%s: capture on a %s edge" % (check["endpoint"], check.get("target_clock_edge")))
+        # The path's arrivals count from its launch edge, and the capture
+        # clock's from the capture edge. data_arrival_time adds the launch
+        # edge, which is not 0 where the capture clock has another period
+        # (scan_en into ring_clk flops in func is launched at 19,992 ps).
         port_arrival = check["source_path"][0]["arrival"]
-        data = picoseconds(check["data_arrival_time"] - port_arrival)
+        data = picoseconds(check["source_path"][-1]["arrival"] - port_arrival)
         latency = picoseconds(check["target_clock_path"][-1]["arrival"])
         margin = picoseconds(check["margin"])
         if delay == "max":
