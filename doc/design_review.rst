@@ -437,3 +437,40 @@ extracted block; no trial ECO was routed.
        registers.
      - the rule in the specification; ``make clock-tree-report`` and the
        scan shift simulation on the database of any such fix
+
+Release 2.1 scan enable timing
+------------------------------
+
+Release 2.0's constraints and flow were reviewed against the specification's
+limits, which give every scan port a budget of 0 to 40% of the period in both
+modes, and against the integration notes (section Port budgets). The review
+showed one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R31
+     - serious
+     - ``scan_en`` was timed in no mode: the ``func`` constraints hold it at
+       0 and the ``shift`` constraints held it at 1, and the global routing
+       and ECO stages set a false path from it before hold repair. It drives
+       the ``SE`` pin of every scan flip-flop and the test enable of every
+       clock gate, and the Liberty models gave it no arc. With both clocks
+       at 10 ns and ``scan_en`` falling after the last shift edge with 0 ns
+       of minimum delay outside, as the integration notes allow, a flop whose
+       ``SE`` sees the fall inside that edge's hold window takes its
+       functional input at the last shift, and the pattern fails on every
+       engine of the die.
+     - The ``shift`` constraints leave ``scan_en`` free, so its paths are
+       timed against its budget at setup and hold. The flow repairs hold on
+       them with the other paths, and the Liberty models carry its setup and
+       hold arcs.
+     - sign-off's ``shift`` mode at SS and FF; ``make worst-paths`` (paths
+       from ``scan_en`` in ``shift`` at SS and FF); ``make check-liberty``
+       (its arcs against flat timing)

@@ -12,13 +12,15 @@ document gives what happens at each port, and the SCUTUM-ATTN specification
 gives the design.
 
 Every figure taken from a run names that run. These notes describe release
-2.0, the block rebuilt from synthesis with the function of release 1.2 in
-its RTL and 89 clusters of spare cells (section Changes in release 2.0).
-Its figures come from signoff-14, the sign-off command with ``--record`` on
-the block in ``build/flow`` and its views from ``make views``, which gave
-SIGNOFF PASS with 30 checks passed, and from the project's own checks on the
-same block. Figures of release 1.2 (signoff-12) and of earlier releases are
-named as such.
+2.1, release 2.0's block laid out again with ``scan_en`` timed in the mode
+``shift`` (section Changes in release 2.1). Release 2.0 rebuilt the block
+from synthesis with the function of release 1.2 in its RTL and 89 clusters
+of spare cells (section Changes in release 2.0). The figures of release 2.1
+come from signoff-17, the sign-off command with ``--record`` on the block in
+``build/flow`` and its views from ``make views``, which gave SIGNOFF PASS with
+30 checks passed, and from the project's own checks on the same block.
+Figures of release 2.0 (signoff-14), release 1.2 (signoff-12) and earlier
+releases are named as such.
 
 Outline and pins
 ----------------
@@ -48,7 +50,7 @@ centred on a 48 nm track. The pins of each edge are spread evenly over the span
 in the table, in the order given, from west to east on the north and south
 edges and from south to north on the west and east edges. The counts were read
 from the final database of signoff-6, 413 signal pins in all. The pin plan
-is unchanged since, and ``make check-lef`` held the LEF of signoff-14 to it.
+is unchanged since, and ``make check-lef`` held the LEF of signoff-17 to it.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ with the SPEF of the hand-off views. Insertion delay is the mean arrival over
 every register of the clock. The port registers are the 400 registers on
 ``core_clk`` ports and the 21 on ``ring_clk`` ports.
 
-.. list-table:: Insertion delay and skew in ps, signoff-14
+.. list-table:: Insertion delay and skew in ps, signoff-17
    :header-rows: 1
 
    * - clock
@@ -142,51 +144,52 @@ every register of the clock. The port registers are the 400 registers on
      - port registers to the mean
    * - ``core_clk``
      - SS
-     - 273.9
-     - 244.8 to 301.6
-     - 56.7
-     - 20.7
+     - 274.1
+     - 244.8 to 302.3
+     - 57.5
+     - 20.8
    * - ``core_clk``
      - TT
-     - 208.2
-     - 186.8 to 228.0
-     - 41.1
-     - 12.4
+     - 208.4
+     - 186.7 to 228.5
+     - 41.8
+     - 12.6
    * - ``core_clk``
      - FF
-     - 171.7
-     - 154.2 to 187.3
-     - 33.2
-     - 10.9
+     - 171.9
+     - 154.0 to 187.8
+     - 33.7
+     - 11.1
    * - ``ring_clk``
      - SS
-     - 85.4
-     - 80.1 to 92.3
-     - 12.2
-     - 5.3
+     - 85.7
+     - 80.1 to 92.9
+     - 12.8
+     - 5.7
    * - ``ring_clk``
      - TT
-     - 64.1
-     - 58.7 to 71.1
-     - 12.4
-     - 5.4
+     - 64.4
+     - 58.7 to 71.7
+     - 13.0
+     - 5.8
    * - ``ring_clk``
      - FF
-     - 52.7
-     - 47.1 to 60.2
-     - 13.1
-     - 5.6
+     - 53.1
+     - 47.0 to 60.8
+     - 13.8
+     - 6.0
 
-The worst clock-pin slew of the registers is 51.7 ps at SS, 40.0 ps at TT and
-34.7 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
-into 29.8 ps from the port to the root buffer's output, 144.3 ps of trunk,
-27.4 ps in the clock gates, 36.4 ps of balance cells and 36.0 ps of leaf
-(means over every register, signoff-14). The SRAM clock pins arrive about
-33 ps ahead of the registers at SS, at 241.1 ps on average at SS, 184.6 ps
-at TT and 153.2 ps at FF. The insertion delay is 4.7 to 4.8 ps shorter than
-that of release 1.2 (278.6, 213.0 and 176.4 ps, signoff-12), and the block's
-Liberty models are new, so a top balanced to the views of release 1.2 or
-earlier must be balanced again.
+The worst clock-pin slew of the registers is 51.1 ps at SS, 39.3 ps at TT and
+35.2 ps at FF, against a limit of 60 ps at TT. At SS the insertion splits
+into 29.9 ps from the port to the root buffer's output, 144.5 ps of trunk,
+27.4 ps in the clock gates, 36.4 ps of balance cells and 36.1 ps of leaf
+(means over every register, signoff-17). The SRAM clock pins arrive about
+33 ps ahead of the registers at SS, at 241.4 ps on average at SS, 184.8 ps
+at TT and 153.4 ps at FF. The insertion delay is 0.2 ps longer than that of
+release 2.0 (273.9, 208.2 and 171.7 ps, signoff-14) and 4.5 to 4.7 ps
+shorter than that of release 1.2 (278.6, 213.0 and 176.4 ps, signoff-12).
+The block's Liberty models are new, so a top balanced to the views of an
+earlier release must be checked again.
 
 Port budgets
 ------------
@@ -203,7 +206,9 @@ arrival at every corner. The procedure ``at_mean_arrival`` of the sign-off
 command's SDC library (``/opt/signoff/sdc.tcl``, sourced by both files) picks
 that register once the tree is built, and before it the delays count from the
 ideal clock. The sign-off run checks that the port registers lie within
-58.8 ps of the mean.
+58.8 ps of the mean. In ``shift``, where ``scan_en`` reaches every register,
+all registers count as port registers, against 5% of 10 ns, and they lie
+within 29.3 ps of the mean at SS (signoff-17).
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +256,16 @@ ideal clock. The sign-off run checks that the port registers lie within
      - 4 ns (40%)
      - 5.965 ns
 
+``scan_en`` is timed in the mode ``shift`` only, with its 4 ns budget and a
+minimum delay of 0, to 13,317 endpoints: the ``SE`` pins of the scan
+flip-flops and the test enables of the clock gates, 109 of them on
+``ring_clk``. Its worst setup slack is +3,967.8 ps at SS and its worst hold
+slack +13.4 ps at FF and +51.4 ps at SS (signoff-17, ``make worst-paths``),
+so it needs no minimum delay outside. It reaches the farthest clock gate
+through up to 46 buffers in series, its port buffer included, and settles 1.63 to 1.70 ns after the
+``core_clk`` edge at SS (the setup values of the Liberty models), so it
+cannot change within a functional cycle: in ``func`` hold it at 0.
+
 The reset pins are asynchronous (section Resets). The block is timed with a
 ``BUFx2_ASAP7_75t_L`` driving every input and 5 fF on every output. A weaker
 driver or a heavier load must come out of your budget. Every input except the
@@ -288,11 +303,11 @@ Within the same cycle the path ends at the nine endpoints below.
    * - ``out_valid``
      - east valid register
 
-The worst setup path from ``out_ready``, to ``count[3]``, has +131.2 ps of
-slack at SS with the full 590 ps outside (signoff-14, ``make worst-paths``).
-The worst hold path, to ``count[0]``, has +51.2 ps at SS with 0 ps outside
-(signoff-14, the ``func`` hold report of ``make views``). The slacks of the
-other endpoints were not reported for release 2.0. The writeback unit must
+The worst setup path from ``out_ready``, to ``count[3]``, has +131.1 ps of
+slack at SS with the full 590 ps outside (signoff-17, ``make worst-paths``).
+The worst hold path, to ``count[0]``, has +51.5 ps at SS with 0 ps outside
+(signoff-17, the ``func`` hold report of ``make views``). The slacks of the
+other endpoints were not reported for release 2.1. The writeback unit must
 therefore deliver ``out_ready`` from its own register within the 590 ps
 budget, counted from the mean clock arrival at the block's registers.
 
@@ -327,8 +342,8 @@ engine enabled and can take transfers while the ring is still in reset, and
 it follows ``CONTROL`` again two or three ``core_clk`` cycles after
 ``ring_rst_n`` rises. Release 1.1 required ``core_rst_n`` to be released no
 earlier than ``ring_rst_n`` (finding R16 of the SCUTUM-ATTN design review).
-Release 1.2 removed that order, and release 2.0 has the same logic in its
-RTL. At power-up the neighbours must still ignore ``kv_ready``,
+Release 1.2 removed that order, and releases 2.0 and 2.1 have the same logic
+in their RTL. At power-up the neighbours must still ignore ``kv_ready``,
 ``query_ready`` and ``out_valid`` until the internal core reset has acted,
 three ``core_clk`` cycles after ``core_rst_n`` falls.
 
@@ -343,10 +358,14 @@ Scan
 
 The block has full scan in 16 chains, each with its own ``scan_in`` and
 ``scan_out`` port and all sharing ``scan_en``. No chain crosses clocks. In the
-mode ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` high, which
-also opens every clock gate through its test enable. The longest chain loads
-in 875 cycles (8.75 us). In functional mode ``scan_en`` must be held at 0,
-which the functional timing assumes.
+mode ``shift`` both clocks run at 10 ns (100 MHz), with ``scan_en`` high in
+the shift cycles, which also opens every clock gate through its test enable,
+and low in each capture cycle. The longest chain loads in 875 cycles
+(8.75 us). The ``shift`` constraints leave ``scan_en`` free, so its paths to
+every ``SE`` pin and test enable are timed against its budget (section Port
+budgets), and the Liberty models carry its setup and hold arcs. In
+functional mode ``scan_en`` must be held at 0, which the functional timing
+assumes.
 
 .. list-table::
    :header-rows: 1
@@ -368,15 +387,15 @@ which the functional timing assumes.
      - 109
      - inverted
 
-The counts come from the chain list of the release 2.0 block, 13,222 flops
-in all, and ``make check-scan`` flushed every chain of it (signoff-14). Every
+The counts come from the chain list of the release 2.1 block, 13,222 flops
+in all, and ``make check-scan`` flushed every chain of it (signoff-17). Every
 flop drives the next scan input from its inverted output, so a chain inverts
 its data once per flop. The chains are reordered after the clock tree, leaf
 net by leaf net, so that nearly every link joins two flops on one clock leaf.
 The flow writes the order and the inversion of every flop to
 ``build/flow/reports/scan_chains.txt``, which your pattern generation needs.
-The chains were stitched again for release 2.0, so the chain lists of earlier
-releases do not apply. The 178 spare flip-flops (section Spare cells) are on
+The chains were stitched again for release 2.0, and release 2.1's flow wrote
+its list again, so use the list of the release that you integrate. The 178 spare flip-flops (section Spare cells) are on
 no chain.
 
 Configuration ring
@@ -398,7 +417,7 @@ activity of the testbench's workload run (``+test=workload``, seed 1, 58.5 us
 of ``core_clk`` at 1.176 ns). That run has no cell delays, so glitch power is
 left out.
 
-.. list-table:: Power on the workload run in mW, signoff-14
+.. list-table:: Power on the workload run in mW, signoff-17
    :header-rows: 1
 
    * - part
@@ -412,7 +431,7 @@ left out.
    * - SRAM macros, from their own Liberty views
      - 31.07
    * - total
-     - 48.81
+     - 48.82
 
 Of the total, 40.69 mW is internal power, 6.96 mW switching and 1.17 mW
 leakage. The macros take 64%. Their power is that of the platform's SRAM
@@ -480,16 +499,16 @@ The block's limit is a static drop of 3% per rail from the feed points, at
      - worst drop
      - where
    * - VDD
-     - 1.61% (11.3 mV), signoff-14
+     - 1.61% (11.3 mV), signoff-17
      - ingress SRAM ``u_kv_ingress/u_pool/g_slice[0]`` at (19.246, 111.408)
    * - VSS
-     - 1.56% (10.9 mV), signoff-14
+     - 1.56% (10.9 mV), signoff-17
      - the same SRAM
 
 The drops of the block and of your grid add, so the chip's IR-drop limit
 must be shared between the two levels. If the chip's limit is also 3% per
 rail, your grid over the block may drop at most what the block leaves (1.39%
-VDD and 1.44% VSS at signoff-14).
+VDD and 1.44% VSS at signoff-17).
 
 SRAM timing view
 ----------------
@@ -548,7 +567,7 @@ To make a metal-only change:
    .. code-block:: toml
 
       [frozen]
-      start = "release-2.0/6_final.odb"
+      start = "release-2.1/6_final.odb"
       keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
    ``base_layers`` fails on any cell added, moved or resized, fill included,
@@ -563,19 +582,20 @@ Hand-off views
 --------------
 
 ``make views`` (script ``flow/views.tcl``) writes every view of the
-release 2.0 block into ``build/flow/views``, and ``make signoff`` builds them
+release 2.1 block into ``build/flow/views``, and ``make signoff`` builds them
 too. Each corner and mode is written in an OpenROAD session of its own, so a
 fast view carries fast delays only. The committed copies of the LEF and of
-the four Liberty models of release 2.0 are in ``handoff/``
+the four Liberty models of release 2.1 are in ``handoff/``
 (``scutum_attn.lef``, ``scutum_attn_SS_early.lib``,
 ``scutum_attn_SS_late.lib``, ``scutum_attn_FF_early.lib``,
 ``scutum_attn_FF_late.lib``), with the list of spare cells
-(``scutum_attn_spares.tsv``). In signoff-14 each of them equalled the file
-built from the block. Those of release 1.2 are in ``handoff/release-1.2/``
-and those of release 1.1 in ``handoff/release-1.1/``. The LEF is the same
-file in all three releases, and the Liberty models of release 2.0 replace
-the older ones. The table names the files of the release 2.0 block in
-``build/flow/views``.
+(``scutum_attn_spares.tsv``). In signoff-17 each of them equalled the file
+built from the block. Those of release 2.0 are in ``handoff/release-2.0/``,
+those of release 1.2 in ``handoff/release-1.2/`` and those of release 1.1 in
+``handoff/release-1.1/``. The LEF is the same file in all four releases, and
+so is the spare list in releases 2.0 and 2.1. The Liberty models of release
+2.1 replace the older ones. The table names the files of the release 2.1
+block in ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1
@@ -723,16 +743,20 @@ are compared independently. Transitions are not compared. ``make check-lef``
 holds the LEF to the pin plan above and to the feed points of section Power
 grid and IR drop.
 
-There is no Liberty model of the mode ``shift``. Time shift from the netlist,
-the SPEF and the shift SDC. Note that with the kit's views OpenSTA passes
-only the falling edge through a clock gate whose test enable is held at 1.
-The ``ICGx*`` cells have a fall-only ``CLK`` to ``GCLK`` arc under
-``(ENA) + (!ENA * SE)``, and while that condition is true the default arc,
-which carries the rising edge, is disabled. Read the cells without that
-condition, or every gated register is left untimed in ``shift``. The sign-off
-run times them, and its ``shift`` hold figures equal the ``func`` ones. The
-``shift`` timing reports of ``make views`` read the cells without it, and
-their session stops if a register clock pin has no clock.
+Both models are also written with ``scan_en`` free, so they carry its setup
+and hold arcs to ``core_clk`` and ``ring_clk``, which time ``scan_en`` as the
+``shift`` constraints do: a setup or hold value does not depend on the
+period. In ``func`` hold ``scan_en`` at 0 by case analysis, as the block's
+``func`` constraints do. There is no other Liberty model of the mode
+``shift``. Time the rest of shift from the netlist, the SPEF and the shift
+SDC, which leaves ``scan_en`` free. If your own shift constraints hold
+``scan_en`` at 1, note that with the kit's views OpenSTA then passes only the
+falling edge through the clock gates. The ``ICGx*`` cells have a fall-only
+``CLK`` to ``GCLK`` arc under ``(ENA) + (!ENA * SE)``, and while that
+condition is true the default arc, which carries the rising edge, is
+disabled. Read the cells without that condition, or every gated register is
+left untimed. The ``shift`` timing reports of ``make views`` read the cells
+without it, and their session stops if a register clock pin has no clock.
 
 What the top must do
 --------------------
@@ -742,7 +766,7 @@ What the top must do
 * Connect each port on its own edge at the positions above.
 * Balance ``core_clk`` and ``ring_clk`` into the block by the insertion
   delays of section Clocks, at every corner.
-* Read each corner's late Liberty model of release 2.0 with
+* Read each corner's late Liberty model of release 2.1 with
   ``read_liberty -max`` and its early model with ``read_liberty -min``.
 * Keep every port within its budget in both modes, counted from the mean
   clock arrival at the block's registers, with at least a
@@ -751,7 +775,8 @@ What the top must do
 * Run both clocks during reset, hold each reset for its minimum length, and
   at power-up apply both resets before ``core_rst_n`` is released.
 * Hold ``scan_en`` at 0 in functional mode, and shift at 10 ns on both clocks
-  with the chain list of release 2.0 (``build/flow/reports/scan_chains.txt``).
+  with the chain list of release 2.1 (``build/flow/reports/scan_chains.txt``),
+  with ``scan_en`` switching within its 4 ns budget.
 * Chain the configuration rings of the engines, ``ring_out`` to ``ring_in``.
 * Run M8 straps over the block at the assumed positions, feed every M7
   crossing, and keep the drop in your grid within your share of the chip's
@@ -760,6 +785,69 @@ What the top must do
   workload on its netlist and SPEF.
 * Treat the SRAM cells of the GDS as abstracts, because the platform has no
   layout for them.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 times ``scan_en`` in the mode ``shift`` (finding R31 of the
+SCUTUM-ATTN design review). Release 2.0 timed it in no mode: its ``shift``
+constraints held it at 1, the flow repaired hold with a false path from it,
+and its Liberty models gave it no arc. The ``shift`` constraints now leave
+it free, the flow repairs hold on its paths with the others, and both
+Liberty models of each corner carry its setup and hold arcs to ``core_clk``
+and ``ring_clk`` (section Port budgets gives its figures). The ``func``
+constraints are unchanged.
+
+The RTL, the synthesized netlist, the ports, the pin plan, the outline, the
+spare cells and the LEF abstract are those of release 2.0. The flow ran
+again from synthesis; its stages up to the clock tree have release 2.0's
+inputs, and the hold repair of global routing and the ECO stage differ, so
+the netlist, the SPEF, the scan chain list and the Liberty models are new.
+The ``func`` figures moved by a few picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (signoff-17)
+     - release 2.0 (signoff-14)
+   * - setup at SS
+     - +85.7 ps
+     - +91.4 ps
+   * - hold at SS, TT and FF, both modes
+     - +13.3, +9.0, +2.0 ps
+     - +13.6, +9.3, +3.3 ps
+   * - ``scan_en`` in ``shift``, setup at SS and hold at FF
+     - +3,967.8 ps, +13.4 ps
+     - not timed
+   * - ``core_clk`` insertion at SS, TT and FF
+     - 274.1, 208.4, 171.9 ps
+     - 273.9, 208.2, 171.7 ps
+   * - ``core_clk`` register skew at SS, TT and FF
+     - 57.5, 41.8, 33.7 ps
+     - 56.7, 41.1, 33.2 ps
+   * - port registers to the mean at SS, TT and FF
+     - 20.8, 12.6, 11.1 ps
+     - 20.7, 12.4, 10.9 ps
+   * - ``HB`` cells
+     - 1,471
+     - 1,470
+   * - power at TT, workload run
+     - 48.82 mW, clock network 4.86 mW
+     - 48.81 mW, clock network 4.86 mW
+   * - static IR drop
+     - 1.61% VDD, 1.56% VSS
+     - 1.61% VDD, 1.56% VSS
+   * - wire, vias
+     - 452,797 um, 795,949
+     - 452,822 um, 795,942
+
+The three targets missed in release 2.0 stay missed: the ``core_clk``
+register skew at SS, 57.5 ps against at most 45 ps, the clock network, 4.86
+mW at TT against a target below 4.47 mW, and the total power at TT, 48.82 mW
+against at most 48.55 mW. The skew lies inside the block and is already in
+its timing; the port registers stay within 20.8 ps of the mean clock
+arrival.
 
 Changes in release 2.0
 ----------------------

@@ -960,9 +960,12 @@ Scan
 The block has full scan. Its flip-flops are ASAP7 scan flip-flops (SDFH, with
 an inverted output) in sixteen chains. Chains 0 to 14 hold the ``core_clk``
 flip-flops and chain 15 the ``ring_clk`` flip-flops, so no chain crosses
-clocks. In the mode ``shift`` both clocks run at 10 ns with ``scan_en`` high.
-Because ``scan_en`` is also the test enable of every clock gate, every
-flip-flop shifts whatever the stall and the stage enables.
+clocks. In the mode ``shift`` both clocks run at 10 ns, with ``scan_en`` high
+in the shift cycles and low in each capture cycle. The mode's constraints
+leave ``scan_en`` free, so its paths to every ``SE`` pin and every clock
+gate's test enable are timed against its budget at setup and hold. Because
+``scan_en`` is also the test enable of every clock gate, every flip-flop
+shifts whatever the stall and the stage enables.
 
 The RTL has the scan ports with ``scan_out`` tied low. The chains are stitched
 after placement in strips of the core, 874 or 875 flops in each core chain and

@@ -780,6 +780,61 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on the sampled windows)
      - 11,640 cells, 205 spares, 4,377 macros
      - 58.1%
+   * - cts-23
+     - release 2.1 clock tree, hold repaired with ``scan_en`` released (as in release 2.0)
+     - 72,794
+     - 208.170 x 138.780
+     - not reported
+     - not reported
+     - +5.0 (flow, placement estimate)
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - route-16
+     - release 2.1 routed; global routing repairs hold on the paths from ``scan_en`` too
+     - 72,794
+     - 208.170 x 138.780
+     - +13.4 (global routes)
+     - 0
+     - +8.0 (flow, global routes)
+     - 0
+     - 0 (router)
+     - not reported
+     - not reported
+   * - eco-19
+     - ECO stage restarting the router in its session after DRT-1231; stopped with 24 markers
+     - 72,794
+     - 208.170 x 138.780
+     - +91.4 (repair's estimate, not extracted)
+     - 0
+     - +2.1 (repair's estimate, not extracted)
+     - 0
+     - 24 (router)
+     - not saved
+     - not saved
+   * - eco-20
+     - ECO stage restarting in a new session after DRT-1231
+     - 72,794
+     - 208.170 x 138.780
+     - 85.7
+     - 0
+     - +2.0 (flow, SS and FF)
+     - 0
+     - 0 (router)
+     - 11,641 cells, 205 spares, 4,377 macros
+     - 58.1%
+   * - signoff-17
+     - sign-off of eco-20's block with ``--record``, SIGNOFF PASS
+     - 72,794
+     - 208.170 x 138.780
+     - 85.7
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,641 cells, 205 spares, 4,377 macros
+     - 58.1%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -837,3 +892,8 @@ clean checkout of 88750ec, which judges both blocks.
 (spares-1 to spares-3), the block routed (route-15), the ECO stage's setup
 repair (eco-18), its sign-off (signoff-14) and the release runs
 (signoff-15, which failed the record check alone, and signoff-16).
+
+``scan-en-1.rst`` records release 2.1: the clock tree and global routing
+with ``scan_en``'s paths in hold repair (cts-23, route-16), the ECO stage's
+stop after a DRT-1231 restart and its fix (eco-19, eco-20), the sign-off
+run signoff-17, the Liberty models' ``scan_en`` arcs and the release run.
