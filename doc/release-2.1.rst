@@ -42,8 +42,14 @@ The figures come from signoff-17: the sign-off command with ``--record`` on
 the block that ``make views`` built in ``build/flow`` for commit 481ce0c,
 which gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and
 record not applicable; faults 11 of 11, rebuilt 6 of 6), and ``make
-own-checks`` on that block, all passing. The release run of 481ce0c is
-recorded in ``runs/scan-en-1.rst``.
+own-checks`` on that block, all passing. The release commit is 481ce0c. Its
+release run, signoff-18, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release``
+in a clean checkout of that commit with an empty build folder, rebuilt the
+block from synthesis (its DEF and netlist equal to signoff-17's) and gave
+SIGNOFF PASS (30 checks passed; record 23 of 23, faults 11 of 11, rebuilt 6
+of 6; ``lock`` not applicable there, as the checkout stood outside the
+folder that holds the locked files), with every own check passing, in 130
+minutes, and no committed file changed. Synthesis to GDS took 74 minutes.
 
 .. list-table::
    :header-rows: 1

@@ -132,3 +132,20 @@ The worst setup endpoint in ``func`` at SS is the register path
 ``u_value_unpack/u_core/u_header/header_width[1]`` to
 ``u_payload/window[96]`` at +85.7 ps in both ``make worst-paths`` and
 sign-off.
+
+Run signoff-18: the release run
+-------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in a clean checkout of
+481ce0c with an empty build folder took 130 minutes, 74 of them from
+synthesis to GDS. The ECO stage stopped its first session on the same
+DRT-1231 and routed clean in the second, and the final DEF and netlist
+equal signoff-17's. Sign-off gave SIGNOFF PASS, 30 checks passed (record 23
+of 23, faults 11 of 11, rebuilt 6 of 6; lock, frozen, antenna and levels
+not applicable), every own check passed, and no committed file changed::
+
+   SIGNOFF PASS scutum_attn: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``lock`` was not applicable because the checkout stood outside the folder
+that holds the locked files; in signoff-17, run in the working tree, it
+passed 3 of 3.

@@ -835,6 +835,17 @@ macro area, and utilization counts cells, taps and macros over the core.
      - 0 (DRC on the sampled windows)
      - 11,641 cells, 205 spares, 4,377 macros
      - 58.1%
+   * - signoff-18
+     - release run of release 2.1 at 481ce0c from a clean checkout, SIGNOFF PASS
+     - 72,794
+     - 208.170 x 138.780
+     - 85.7
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0 (DRC on the sampled windows)
+     - 11,641 cells, 205 spares, 4,377 macros
+     - 58.1%
 
 The records are ``place-1.rst`` (outline and global placement time) and
 ``constraints-1.rst`` (synchronizer exceptions). Between place-3 and place-4
@@ -896,4 +907,5 @@ repair (eco-18), its sign-off (signoff-14) and the release runs
 ``scan-en-1.rst`` records release 2.1: the clock tree and global routing
 with ``scan_en``'s paths in hold repair (cts-23, route-16), the ECO stage's
 stop after a DRT-1231 restart and its fix (eco-19, eco-20), the sign-off
-run signoff-17, the Liberty models' ``scan_en`` arcs and the release run.
+run signoff-17, the Liberty models' ``scan_en`` arcs and the release run
+signoff-18.

@@ -37,9 +37,16 @@ command with `--record` on the block that `make views` built in
 `build/flow` (the ECO stage at the commit's `flow/eco.tcl`, the rest of the
 flow at b063071, with the same inputs), which gave SIGNOFF PASS (30 checks
 passed; frozen, antenna, levels and record not applicable; faults 11 of 11,
-rebuilt 6 of 6), and `make own-checks` on that block, all passing. The
-release run of 481ce0c is recorded in `runs/scan-en-1.rst`. CI passed on
-clean clones of b063071 and 481ce0c.
+rebuilt 6 of 6), and `make own-checks` on that block, all passing.
+Release 2.1 is commit 481ce0c. Its release run, signoff-18, `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean checkout of that commit
+with an empty build folder, rebuilt the block from synthesis in 130 minutes
+(its DEF and netlist equal to signoff-17's) and gave SIGNOFF PASS (30 checks
+passed; record 23 of 23, faults 11 of 11, rebuilt 6 of 6; `lock` not
+applicable, because that checkout stood outside the folder that holds the
+locked files, where signoff-17 passed it), with every own check passing and
+no committed file changed, the pictures included. Later commits change
+documents only. CI passed on clean clones of b063071 and 481ce0c.
 The three targets that release 2.0 missed stay missed (see Open items):
 register skew at SS (57.5 ps against release 1.2's 45.6 ps), clock power
 (4.86 mW against 4.78 mW) and total power (48.82 mW against 48.66 mW plus
@@ -96,8 +103,9 @@ The stage runs of release 2.1 are recorded in `runs/scan-en-1.rst`, those
 of release 2.0 in `runs/spares-1.rst`, and all of them in `runs/table.rst`.
 Timing rests on the SRAM macros' typical-only view, so every slack figure
 through them is an estimate, and so are the power and IR-drop figures. The
-flow from synthesis to GDS took 64 min in release 2.0's release run
-signoff-15 on eight threads; release 2.1's time is in `runs/scan-en-1.rst`.
+flow from synthesis to GDS took 74 min in release 2.1's release run
+signoff-18 on eight threads, with the ECO stage's two sessions (64 min in
+release 2.0's signoff-15).
 
 ## The clock tree and hold repair
 
